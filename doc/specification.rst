@@ -1,0 +1,449 @@
+Conwy-BPU specification
+=======================
+
+Conwy-BPU is the branch prediction unit of one performance core. Each cycle
+it predicts one fetch block of up to 32 bytes and sends it east to the fetch
+target queue. A level-0 ahead predictor makes the prediction in one cycle. A
+TAGE-style main predictor with a two-way target buffer and a return stack
+checks it three cycles later and overrides it when they disagree. The back
+end redirects the unit from the west on a misprediction and returns one
+update for every delivered block, from which the tables are trained. A small
+register port on the north edge holds the enables, the table invalidates and
+a few counters.
+
+The unit is one hardened block, ``conwy_bpu``, in ASAP7. It closes at
+937.5 MHz (1066.7 ps), and a timing ECO takes the same layout to 975 MHz
+(1025.6 ps) for the second stepping. We implement it flat. With one level
+there is no flat timing across a hierarchy to check.
+
+The ports, bus fields, register map and cycle rules are in the interface
+note (Conwy-BPU interface), which is part of this specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - level 0
+     - ``bpu_l0``
+     - ahead predictor over four macros, the one-cycle loop
+   * - tagged table
+     - ``bpu_tage_table`` (six)
+     - one table's two macros, index and tag hash, tag compare, its two folded histories and their checkpoint copies
+   * - bimodal
+     - ``bpu_bimodal``
+     - base predictor over one macro
+   * - target buffer
+     - ``bpu_btb``
+     - 512 entries in two ways, two single-port macros, write buffer
+   * - main
+     - ``bpu_main``
+     - provider and alternate, target and return target, compare with level 0, override
+   * - history
+     - ``bpu_history``
+     - 640-bit circular global history, pointer, the bits leaving each window
+   * - checkpoints
+     - ``bpu_ckpt``
+     - ``CKPT_DEPTH`` slots: allocate, free, restore, id match
+   * - return stack
+     - ``bpu_ras``
+     - 32 entries, pointer and top checkpointed
+   * - update
+     - ``bpu_update``
+     - training decisions, table writes, sweeps, register-write sequencing
+   * - register port
+     - ``bpu_cfg_port``, ``bpu_cfg_regs``
+     - ``clk_cfg`` side, ``clk_core`` registers and counters
+   * - edges
+     - ``bpu_west_in``, ``bpu_east_out``
+     - port registers, east queue
+   * - wrappers
+     - ``bpu_sram_2clk``, ``bpu_sram_1p``, ``bpu_clock_gate``, ``bpu_sync``, ``bpu_reset_sync``
+     - macros, ICG cells, synchronizers
+
+``CKPT_DEPTH`` is set in ``bpu_pkg`` and may be 6 to 12. It is chosen from
+the cell count at first synthesis (see "Size").
+
+Pipeline
+--------
+
+Block C is the current block of level 0 in cycle ``t``, the cycle in which
+level 0 steps on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level 0
+     - main predictor for C
+   * - t
+     - C's entry arrives from the macros, select, next index to the macros, C's checkpoint allocated, C's history bit inserted
+     - indices and tags from C's pc and the folded histories, to the macros
+   * - t+1
+     - C's prediction on the east edge
+     - tagged, bimodal and target-buffer reads, column select, tag compare
+   * - t+2
+     -
+     - provider and alternate, target-buffer hit, return target, return-stack action, training state into C's checkpoint
+   * - t+3
+     -
+     - compare with level 0, override into the east queue
+   * - t+4
+     -
+     - override on the east edge, restart cycle of level 0
+
+A redirect offered in ``r`` is registered in ``r+1``, the restart cycle, and
+its first prediction is offered in ``r+3``. An override reaches the east edge
+three cycles after the prediction it corrects, and its first new prediction
+two cycles later. Both are within the five-cycle limits with two cycles to
+spare.
+
+Level 0
+-------
+
+Level 0 holds 256 entries in two banks of 128 rows. Each row is a candidate
+pair of 128 bits in two macros: candidate 0 (the current block falls
+through, or leaves by a not-taken branch) and candidate 1 (the current block
+leaves by a taken branch). Bank and row come from the index, and all four
+macros are read in every cycle but sweep cycles.
+
+.. list-table:: Level-0 candidate, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 45:0
+     - pc of the next block
+   * - 48:46
+     - exit slot of the current block
+   * - 50:49
+     - exit type of the current block
+   * - 51
+     - predicted direction of the next block
+   * - 59:52
+     - conditional slots of the current block
+   * - 60
+     - valid
+   * - 61
+     - direction of the current block, used by the first select after a restart
+   * - 63:62
+     - unused, written 0
+
+The loop keeps the current block's pc ``p_C``, its direction ``d_C``, a
+restart flag, and the folded path ``lp_C`` (8 bits). In a step:
+
+1. The entry read this cycle describes C. The direction used is ``d_C``, or
+   the entry's bit 61 of candidate 0 if the restart flag is set.
+2. The candidate of that direction is selected. If it is valid it gives the
+   next pc ``p_N``, C's exit slot, type and conditional slots, and ``d_N``.
+   If not, ``p_N = seq(p_C)``, the slot is 7, type 0, slots 0, the taken bit
+   of the message is 0 and ``d_N = 0``.
+3. ``lp_N = rotl1(lp_C) ^ p_N[7:0]`` and the next index is
+   ``lp_N ^ p_C[15:8]``. Bit 7 is the bank and bits 6:0 the row.
+
+The message of C carries the selected candidate's fields, with taken equal
+to the direction used when the candidate is valid.
+
+A restart to target ``p_T`` after block B (the restored block, see
+"Checkpoints") forms ``lp_T = rotl1(lp_B) ^ p_T[7:0]`` and the index
+``lp_T ^ p_B[15:8]``, sets the restart flag and makes T current. After reset
+``p``, ``lp`` and the history are 0, and level 0 has no current block until
+the first redirect.
+
+Histories
+---------
+
+Every block C that level 0 steps on inserts one bit into the global history,
+``h = taken ^ slot[0]`` with the taken bit and exit slot of its message. The
+history is a 640-bit circular buffer ``buf`` with a pointer ``ptr``. An
+insertion decrements ``ptr`` modulo 640 and writes ``buf[ptr]``, so the bit
+``k`` blocks old sits at ``buf[ptr + k]``.
+
+There are thirteen folded histories: an index fold (10 bits) and a tag fold
+(11 bits) for each tagged table, and the level-0 path ``lp``. Table ``i`` has
+history length ``L_i`` of 8, 19, 46, 111, 266 and 640. A fold ``f`` of width
+``W`` is updated on each insertion as::
+
+    f' = rotl1(f) ^ h ^ (o_i << (L_i mod W))
+
+where ``o_i`` is the bit that leaves the table's window, ``buf[ptr' + L_i]``
+read before the write, and ``ptr'`` is the new pointer. For T6 (640 bits)
+that is the bit being overwritten. A wrong-path block destroys it, so each
+checkpoint keeps it (see below).
+
+Checkpoints
+-----------
+
+A checkpoint is allocated for every block that level 0 steps on, in slot
+order, and holds the state from before the block's insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - written in
+   * - live, cancelled
+     - 2
+     - t, restore, update
+   * - id (allocation count modulo 16)
+     - 4
+     - t
+   * - block pc
+     - 46
+     - t
+   * - level-0 path ``lp`` and the level-0 index of the block's entry
+     - 16
+     - t
+   * - history pointer
+     - 10
+     - t
+   * - leaving bits ``o_1`` to ``o_5`` and the saved bit (``o_6``)
+     - 6
+     - t
+   * - the tagged tables' index and tag folds (kept in ``bpu_tage_table``)
+     - 6 x 21
+     - t
+   * - return-stack pointer and top entry
+     - 51
+     - t+2
+   * - training state: provider, its counter and useful bits, the useful bits of all six tables, alternate direction, TAGE direction, bimodal counter, target-buffer hit and way, lookup lost
+     - 33
+     - t+2
+
+On allocation into slot ``k``: if ``k`` is cancelled, its saved bit is kept,
+otherwise it becomes ``buf[ptr']`` before the write. The block's ``o_6`` is
+the saved bit, and the cancelled flag is cleared. After a restore, new blocks
+reuse the cancelled slots in the order in which the wrong-path blocks took
+them, and each overwrites the same history position, so the saved bit is the
+true old bit of that position.
+
+Ids come from a 4-bit counter. Incoming ids are compared with the id of every
+live slot, and only a live slot can match. The counter and the slot pointer
+are rewound on every restore, so live ids are consecutive and unique.
+
+Restore of a matched block B with outcome ``(taken, slot, type)`` (from a
+redirect, or the main predictor for an override):
+
+- ``ptr = ptr_B - 1``, ``buf[ptr] = h``, and every fold is
+  ``rotl1(f_B) ^ h ^ (o_B,i << (L_i mod W))``, with ``h = taken ^ slot[0]``.
+- The return stack is restored from B and then acts on the outcome.
+- Slots younger than B are freed and marked cancelled, the slot pointer is
+  B's slot plus 1, the id counter B's id plus 1.
+- Level 0 restarts after B.
+
+Restore with no match and live slots: the oldest live slot K is restored
+without an insertion (``ptr = ptr_K``, folds ``f_K``, return stack from K), K
+and all younger slots are freed and cancelled, the slot pointer is K's and
+the id counter K's id. Level 0 restarts after K. With no live slot, nothing is
+restored and level 0 restarts after its current block.
+
+An update frees its matched slot at the edge that ends ``u+1``, after the
+training state has been read.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macros
+     - entry
+     - index from block pc ``p``
+   * - level 0
+     - ``u_l0`` 4, ``fakeregfile_128x64``
+     - candidate pair, above
+     - the loop's index
+   * - bimodal
+     - ``u_bim`` 1, ``fakeregfile_128x64``
+     - 2-bit counter, 32 a row, counter ``c`` at bits ``2c+1:2c``
+     - ``p[11:0]``: row ``[11:5]``, counter ``[4:0]``
+   * - T1 to T6
+     - ``u_t1`` to ``u_t6``, 2 each, ``fakeregfile_128x64``
+     - 16 bits: tag [15:5], counter [4:2], useful [1:0]. Eight a row, entry ``e`` at bits ``16e+15:16e`` of the 128-bit row (macro 0 holds 0 to 3)
+     - ``idx = p[9:0] ^ p[19:10] ^ fi``: row ``[9:3]``, entry ``[2:0]``. ``tag = p[10:0] ^ p[21:11] ^ ft``
+   * - target buffer
+     - ``u_btb`` 2, ``fakeram_256x64``, one way each
+     - valid [63], tag [62:53], conditional slots [52:45], type [44:43], exit slot [42:40], target ``p[39:0]`` [39:0]
+     - set ``p[7:0]``, tag ``p[17:8]``
+
+A target is ``{p_C[45:40], target[39:0]}``, so a branch to another 2^42-byte
+region is mispredicted. Sweeps write 0 to every row. Level 0, bimodal and
+tagged macros are two-clock register files, so a write and a read never
+conflict. A read and a write of one row at one edge return the old row. The
+target buffer's macros are single-port.
+
+Main predictor
+--------------
+
+In ``t+1`` each tagged table selects the entry of its index and compares its
+tag. In ``t+2``:
+
+- The provider is the highest table that hits, else the bimodal (0). The
+  alternate is the next lower table that hits, else the bimodal.
+- A tagged counter predicts taken when it is 4 or more, the bimodal when its
+  counter is 2 or more.
+- The alternate is used when the provider is a tagged table whose counter is
+  3 or 4 and whose useful bits are 0. The TAGE direction is the one used.
+- With a target-buffer hit (way 0 first), the type and slot come from the
+  entry. A conditional exit takes the TAGE direction, every other type is
+  taken. A taken return takes the return stack's top when ``RAS_EN`` is set,
+  else the entry's target. A miss predicts a fall-through.
+- A not-taken prediction has next pc ``seq(p_C)``, slot 7, type 0.
+- When the block's lookup was lost to a target-buffer write, the main
+  prediction is level 0's, except that a taken conditional from level 0
+  becomes a fall-through if the TAGE direction is not taken.
+
+In ``t+3`` the main prediction is compared with level 0's. An override is
+produced when ``OVERRIDE_EN`` is set and the taken bits differ, or both are
+taken and the next pcs differ.
+
+Return stack
+------------
+
+32 entries of 46 bits and a 5-bit pointer to the top entry, all reset to 0.
+In ``t+2`` of block C, after its pointer and top are saved in C's checkpoint,
+the stack acts on the main prediction when ``OVERRIDE_EN`` is set and on
+level 0's otherwise: a taken call pushes ``{p_C[45:3], slot} + 1`` (pointer
+plus 1, then write), a taken return pops (pointer minus 1). A restore writes
+the saved top back at the saved pointer and sets the pointer, then acts on
+the restored block's outcome in the same way.
+
+Training
+--------
+
+Updates train the tables when ``TRAIN_EN`` is set and the id matches. The
+decision is made in ``u+2`` from the checkpoint's training state, the
+update's fields, and the checkpoint's folds (for the tagged indices and tags
+of the block pc of the update). Let ``d`` be the update's taken bit.
+
+- Provider a tagged table: its entry is written with the tag, the counter
+  moved one step towards ``d`` (saturating at 0 and 7), and the useful bits
+  moved one step towards "the provider was right" (saturating at 0 and 3) if
+  the provider's and alternate's directions differed, else unchanged.
+- Provider the bimodal: its counter moves one step towards ``d`` (0 to 3).
+- If the TAGE direction was not ``d`` and the provider is below T6: the
+  lowest table above the provider whose indexed entry had useful bits 0 is
+  written with the tag, counter 4 if ``d`` else 3, and useful 0. If there is
+  none, every table above the provider has its useful bits decremented, by a
+  masked write of those two bits.
+- Target buffer: when the update is mispredicted and the block left by a
+  taken branch from its exit slot (``exit_valid`` and ``taken``), the entry
+  ``{1, tag, nt_slots, type, exit_slot, next_pc[39:0]}`` is written to the
+  hit way, or on a miss to the way of a replacement bit that toggles on each
+  such write.
+- Level 0: the entry of block X is written when the next update (block N)
+  is taken, because the candidate carries N's direction. Candidate
+  ``taken_X`` of X's entry gets ``{own=taken_X, valid=1, nt_slots_X,
+  d_next, type_X, exit_slot_X, next_pc_X}`` where ``d_next`` is ``taken_N``
+  if N's block pc equals X's next pc, else 0. Bit 61 of the other candidate
+  is written with ``taken_X`` too. The pending X is replaced by N if N's id
+  matched, else dropped.
+
+Each table gets at most one write per update. Writes use the macros' bit
+masks, so no table is read for training.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` runs the whole unit and every macro. ``clk_cfg`` runs only the
+register port's own side. The request crosses into ``clk_core`` through a
+two-flop synchronizer, with address, write flag and data held by the
+``clk_cfg`` side from the request's rise until the acknowledge. The
+acknowledge crosses back the same way, and the read data, held by the core
+side while its acknowledge is high, is captured on the ``clk_cfg`` side in
+the cycle after the synchronized acknowledge rises, together with the rise of
+``cfg_ack``.
+
+Each reset pin is asserted asynchronously and released through a two-flop
+reset synchronizer of its domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The minimum length of 4
+cycles covers the synchronizer, one synchronous reset edge, and a margin. A
+reset of one domain alone does this to the other:
+
+- ``rst_core_n`` alone: the core side drops its acknowledge. The ``clk_cfg``
+  side keeps its request, which is performed after the reset sweep. A write
+  that was being applied is applied again.
+- ``rst_cfg_n`` alone: the request falls. The core side finishes an access in
+  progress but does not acknowledge it, and then waits for a new request.
+  The registers keep their values.
+
+Two modes are signed off. ``func`` is the mission mode. ``shift`` runs both
+clocks at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
+holds the reset synchronizers' outputs inactive and is the test enable of
+every clock gate.
+
+Full scan. Flops become SDFH scan flops after the floorplan and are stitched
+by location after the first global placement into 16 chains on ``clk_core``
+and one on ``clk_cfg``. No chain crosses a domain or ends on a synchronizer's
+first stage. The reset synchronizers' flops have an asynchronous clear and
+stay out of the chains.
+
+Clock gates are ICG cells behind ``bpu_clock_gate``. Every macro write clock
+and every checkpoint and update-pipeline register bank is gated, so table
+updates are clock-gated.
+
+Floorplan
+---------
+
+The floorplan is derived in "Floorplan derivation" once the first synthesis
+has counted the cells. The plan:
+
+- The outline is a rectangle 1.25 times as wide as high, at 52% starting
+  utilization (synthesized cells and macros over the core).
+- Macros stand in two rows, flush with the south and north core edges. Each
+  table's two macros face each other with their pins towards a 12 um channel
+  between them, which holds the table's own logic and opens onto the central
+  band. Orientations are R0 and MY only.
+- South row, west to east: T1 to T5. North row: T6, level 0 (two pairs side
+  by side), target buffer (its two ways facing one channel), bimodal.
+- The central band carries the flow from west to east: port registers,
+  checkpoints, history and update at the west, the main predictor and return
+  stack in the middle, the east queue at the east.
+- Pins: west and east edges on M4 and M6, within the central band. North and
+  south edges on M5 and M7.
+- Power: the kit's M1 rails and M2 followers, M5 straps over the whole core
+  and dense enough over each macro to cross its M4 supply stripes, M6
+  straps, sparse M7 straps (M6 and M8 are both horizontal), and M8 and M9
+  straps, which are the block's supply pins. Signals route on M1 to M7.
+- Clock: one tree for each clock. Each macro clock pin (25 fF, the load of
+  about 54 flops) is a sink of the same tree run, with its own leaf driver
+  and an insertion target about 40 ps early, to give its 50 ps hold. Port
+  registers stay within 30 ps of the mean arrival.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 1066.7 ps
+   * - level-0 loop
+     - 1066.7 less 240 (macro clock to output, 218 ps derated 10%), 55 (setup, derated) and 30 (uncertainty) leaves 742 ps for the select, the index XOR and the wire to four macros. At 1025.6 ps, 701 ps.
+   * - west inputs
+     - 533 ps outside, so each input goes straight to a flop within about 20 um of its pin
+   * - east outputs
+     - 427 ps outside, so each output comes straight from a flop near the east edge
+   * - register port
+     - 4500 ps outside on ``clk_cfg``, straight to and from flops
+   * - main predictor
+     - one macro read or one compare stage a cycle, as in the pipeline table
+
+SLVT stays at or below 28% of cells, and the base aims below 15% so that the
+ECO has room to swap.
+
+Size
+----
+
+``CKPT_DEPTH`` is the sizing parameter (planned 8, accepted 6 to 12). The
+cells are counted at first synthesis and the depth is set to come nearest
+50,000 standard cells. If the count is still far off, the planned size here
+is corrected, and nothing is padded or cut. A depth below the number of
+blocks that await resolution stalls prediction, and the workload run
+measures it.
