@@ -114,4 +114,21 @@ package bpu_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_STEP_LIMIT = 5;
 
+  // TRAINING STATE
+  typedef struct packed {
+    logic [2:0] provider;
+    logic [2:0] prov_ctr;
+    logic [1:0] prov_useful;
+    logic [11:0] useful;         // indexed entries of T6..T1, two bits each
+    logic alt_dir;
+    logic tage_dir;
+    logic [1:0] bim_ctr;
+    logic btb_hit;
+    logic btb_way;
+    logic lookup_lost;
+  } train_t;
+
+  // CHECKPOINT SLOTS
+  localparam int SLOT_W = 4;                 // enough for every depth from 6 to 12
+
 endpackage

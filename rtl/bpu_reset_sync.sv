@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and two-flop release.
+module bpu_reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan holds the reset released so that shifting is not disturbed.
+  assign rst_n = stage2 | scan_mode;
+
+endmodule
