@@ -385,12 +385,16 @@ core side first sees the synchronized request:
    override and training write of the blocks in flight.
 3. For ``INVAL``, the sweep writes zeros to every row of the selected tables
    in cycles ``w+6`` to ``w+261``, and no table is read in those cycles.
-4. The unit resumes in cycle ``s`` (``w+6``, or ``w+262`` after a sweep):
+4. The unit resumes in cycle ``s`` (``w+6``, or ``w+262`` after a sweep;
+   an ``INVAL`` write with no bit set has no sweep):
    ``upd_ready`` is high again from ``s``, level 0 may step from ``s+1``,
    and the acknowledge is raised on the core side in ``s``.
 
 A request that arrives while a sweep or another write is in progress waits
-for its end. Counters count while a write is in progress. A write to a
+for its end, and ``w`` is then the first cycle in which the core side sees it
+and is free. A read captures its data in ``w`` and raises the acknowledge on
+the core side in ``w+1``. A redirect during an ``INVAL`` sweep is applied in
+``r+1`` as usual, and level 0 reads its macros again in ``s``. Counters count while a write is in progress. A write to a
 counter presets it, and a transfer in the same cycle is not counted.
 
 Cycle rules
@@ -450,7 +454,8 @@ at a restart cycle is cancelled and produces no override.
 
 The epoch counts redirects. It advances at the edge that registers the
 redirect, and every message produced from cycle ``r+1`` on carries the new
-value.
+value, as does ``STATUS``. ``REDIRECTS`` counts at the edge that ends
+``r+1``.
 
 Updates
 ~~~~~~~

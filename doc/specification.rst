@@ -212,7 +212,7 @@ order, and holds the state from before the block's insertion.
      - 51
      - t+2
    * - training state: provider, its counter and useful bits, the useful bits of all six tables, alternate direction, TAGE direction, bimodal counter, target-buffer hit and way, lookup lost
-     - 33
+     - 27
      - t+2
 
 On allocation into slot ``k``: if ``k`` is cancelled, its saved bit is kept,
@@ -273,7 +273,8 @@ Tables
      - set ``p[7:0]``, tag ``p[17:8]``
 
 A target is ``{p_C[45:40], target[39:0]}``, so a branch to another 2^42-byte
-region is mispredicted. Sweeps write 0 to every row. Level 0, bimodal and
+region is mispredicted. Sweeps write 0 to every row: the 128-row macros in the first 128 cycles of
+a sweep, the target buffer in all 256. Level 0, bimodal and
 tagged macros are two-clock register files, so a write and a read never
 conflict. A read and a write of one row at one edge return the old row. The
 target buffer's macros are single-port.
@@ -296,8 +297,10 @@ tag. In ``t+2``:
   else the entry's target. A miss predicts a fall-through.
 - A not-taken prediction has next pc ``seq(p_C)``, slot 7, type 0.
 - When the block's lookup was lost to a target-buffer write, the main
-  prediction is level 0's, except that a taken conditional from level 0
-  becomes a fall-through if the TAGE direction is not taken.
+  prediction is level 0's (slot, type and conditional slots included),
+  except that a taken conditional from level 0 becomes a fall-through if the
+  TAGE direction is not taken. A target-buffer hit predicted not taken
+  carries the entry's conditional slots, a miss carries none.
 
 In ``t+3`` the main prediction is compared with level 0's. An override is
 produced when ``OVERRIDE_EN`` is set and the taken bits differ, or both are
@@ -342,8 +345,9 @@ of the block pc of the update). Let ``d`` be the update's taken bit.
   ``taken_X`` of X's entry gets ``{own=taken_X, valid=1, nt_slots_X,
   d_next, type_X, exit_slot_X, next_pc_X}`` where ``d_next`` is ``taken_N``
   if N's block pc equals X's next pc, else 0. Bit 61 of the other candidate
-  is written with ``taken_X`` too. The pending X is replaced by N if N's id
-  matched, else dropped.
+  is written with ``taken_X`` too. The write is made for every update N taken
+  while ``TRAIN_EN`` is set, matched or not. The pending X is then replaced by
+  N if N's id matched, else dropped.
 
 Each table gets at most one write per update. Writes use the macros' bit
 masks, so no table is read for training.
@@ -442,8 +446,10 @@ Size
 ----
 
 ``CKPT_DEPTH`` is the sizing parameter (planned 8, accepted 6 to 12). The
-cells are counted at first synthesis and the depth is set to come nearest
-50,000 standard cells. If the count is still far off, the planned size here
-is corrected, and nothing is padded or cut. A depth below the number of
-blocks that await resolution stalls prediction, and the workload run
-measures it.
+plan expected about 50,000 standard cells. The first synthesis at the slow
+corner, with every register kept, counted 24,187 cells at depth 8 and 27,590
+at depth 12, with the same 19 macros. The depth is set to 12, the nearest to
+the plan, and the planned size is corrected to about 28,000 cells before
+scan, clock tree and repair. Nothing is padded or cut. A depth below the
+number of blocks that await resolution stalls prediction, and the workload
+run measures it.

@@ -2,7 +2,7 @@
 package bpu_pkg;
 
   // SIZE
-  localparam int CKPT_DEPTH = 8;
+  localparam int CKPT_DEPTH = 12;
   localparam int PC_W = 46;
   localparam int ID_W = 4;
   localparam int HIST_LEN = 640;

@@ -1,0 +1,135 @@
+Conwy-BPU design review
+=======================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and whose job was to break it with concrete
+cases. A second reading of the plan added cases S1 to S3. Each case below
+held against the plan as first written. The fix is in the specification and
+the RTL, and the last column names the testbench run (``+test=NAME``) or
+flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a redirect or override the first level-0 select has no outcome,
+       since no candidate named the target block, and the redirect's taken
+       bit belongs to the old branch. The first prediction also came at r+5.
+     - high
+     - The target's index is formed in r+1 from the checkpoint and the
+       target. Each entry carries its own block's direction, used by the
+       first select after a restart. First prediction at r+3.
+     - ``redirects``, ``workload`` (``redirect_latency_max``)
+   * - R2
+     - An override cancels blocks that already hold checkpoints. They are
+       never updated, so never freed, and after ``CKPT_DEPTH`` overrides
+       prediction stops for good.
+     - high
+     - Every restore frees all younger slots. An override cancels the
+       younger blocks in the fetch target queue.
+     - ``overrides``
+   * - R3
+     - The bit leaving the 640-bit window sits in the slot that the next
+       block overwrites. Wrong-path blocks destroy it, and T6's folds carry a
+       wrong term after every restore.
+     - high
+     - Each checkpoint saves the bit its block overwrote, with a cancelled
+       flag, and a block allocated into a cancelled slot takes its leaving
+       bit from there.
+     - ``redirects`` (longest wrong paths, predictions after each restore
+       compared exactly with the model)
+   * - R4
+     - All slots full, the oldest block's update and its redirect arrive in
+       one cycle. The update frees the slot, the allocator reuses it, and the
+       redirect restores a wrong-path state.
+     - high
+     - Redirect first. No allocation from a registered redirect or override
+       until the restart. A slot is freed only after its training read.
+     - ``corner``
+   * - R5
+     - A redirect in the first cycles after reset is dropped, having no
+       ready, or reads rows that the sweep has not yet written.
+     - high
+     - No table is read during the sweep. The last redirect received during
+       it is kept and applied at its end.
+     - ``reset_core``, four-state reset run
+   * - R6
+     - ``rst_core_n`` falls between edges with ``upd_valid`` high. A
+       synchronous-reset ready stays high to the next edge, so the back end
+       retires an update that the reset drops. Likewise ``pred_valid`` and
+       ``cfg_ack``.
+     - medium
+     - The three handshake outputs are gated by their domain's
+       asynchronously asserted reset.
+     - ``reset_core``, ``reset_cfg``
+   * - R7
+     - A target-buffer write takes block B's lookup. Level 0 had B right, the
+       main predictor misses and overrides onto the wrong path.
+     - medium
+     - Two-entry write buffer draining in idle slots. A block whose lookup was
+       taken is flagged and never overridden on presence or target.
+     - ``btb_burst``
+   * - R8
+     - Call f pushes RA1. A wrong path inside f returns and calls g, writing
+       RA2 over RA1. Restoring only the pointer predicts RA2 for f's return.
+     - medium
+     - The checkpoint holds the stack pointer and top entry, captured at
+       t+2.
+     - ``ras``
+   * - R9
+     - Macro clock pins (25 fF each) hung on a finished tree slow their leaf
+       buffer by about 45 ps at SS, so port registers leave the 30 ps window
+       and the macros lose their lead.
+     - medium
+     - Macro clock pins are sinks of the same tree run, each with its own
+       leaf driver and an insertion target about 40 ps early.
+     - clock-tree run record, sign-off ``clocks``
+   * - R10
+     - A 4-bit slot index has constant or unread bits at depth 8 or less and
+       codes with no slot at depth 12.
+     - low
+     - The id is a 4-bit allocation count stored in each slot, and an id
+       that matches no live slot is handled as in S1.
+     - ``unmatched``, mutants on the id bits
+   * - R11
+     - M6 and M8 are both horizontal, so no M6 strap meets an M8 strap.
+     - low
+     - Sparse M7 straps between them.
+     - first static IR-drop run, drop map in runs/
+   * - S1
+     - An interrupt after block 1, whose slot is already freed, sends a
+       redirect with id 1. The plan ignored unmatched ids, so the unit stays
+       on the old path and nothing retries. The first redirect after reset
+       has no live slot either.
+     - high
+     - Every redirect is applied. With no match, the oldest live checkpoint
+       is restored without an insertion and every slot is freed, or with
+       none live the current state is kept.
+     - ``unmatched``
+   * - S2
+     - A long-lived block keeps id 0 while later blocks are overridden
+       repeatedly. The count never rewinds, wraps to 0, and two live slots
+       share id 0.
+     - high
+     - Every restore rewinds the id counter and slot pointer, so live ids
+       are consecutive. Cancelled blocks are never updated.
+     - ``unmatched`` (id reuse)
+   * - S3
+     - Old-path blocks transferred in r and r+1, or held under backpressure,
+       look to the fetch target queue like the start of the new path.
+     - medium
+     - A 4-bit epoch in every message counts redirects. The queue discards
+       messages of an old epoch.
+     - ``backpressure`` (epoch case)
+
+The readers found these sound: macro area and the core at 52%, both macro
+rows within the width, the level-0 loop budget, the bus widths, the override
+at t+4, the pin counts per edge, and the macro pins per channel against the
+tracks. The loop wire was measured at about 50 um, not the 35 um first
+written.
