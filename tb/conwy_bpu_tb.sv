@@ -1,0 +1,1638 @@
+// Self-checking top-level testbench of the branch prediction unit.
+`timescale 1ns / 1ps
+
+package bpu_tb_pkg;
+  import bpu_pkg::*;
+
+  class tb_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed * 64'h9E3779B97F4A7C15 + 64'h0123456789ABCDEF;
+      if (state == 0) state = 1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function int below(int n);
+      if (n <= 1) return 0;
+      return int'(longint'(next()) % longint'(n));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // BRANCH KINDS AND PATTERNS
+  localparam int BR_COND = 1;
+  localparam int BR_JUMP = 2;
+  localparam int BR_CALL = 3;
+  localparam int BR_RET = 4;
+  localparam int BR_IJUMP = 5;
+  localparam int BR_IRET = 6;
+
+  localparam int PAT_ALWAYS = 0;
+  localparam int PAT_NEVER = 1;
+  localparam int PAT_LOOP = 2;
+  localparam int PAT_BIAS = 3;
+  localparam int PAT_SEQ = 4;
+  localparam int PAT_ALT = 5;
+
+  typedef struct packed {
+    bit [2:0] kind;
+    bit [45:0] target;
+    bit [2:0] pattern;
+    bit [15:0] param;
+  } branch_t;
+
+  typedef struct packed {
+    bit exit_valid;
+    bit [7:0] nt_slots;
+    bit [1:0] kind;
+    bit taken;
+    bit [2:0] exit_slot;
+    bit [45:0] next_pc;
+  } outcome_t;
+
+  function automatic bit [45:0] pc_at(longint window, int slot);
+    return {window[42:0], slot[2:0]};
+  endfunction
+
+  // Synthetic program that the back end executes along the predicted path.
+  class bpu_program;
+    branch_t branches [longint];
+    int counts [longint];
+    bit [45:0] targets [$];
+    bit [45:0] call_stack [$];
+    bit [45:0] entry;
+    bit [45:0] handler;
+    bit [45:0] iret_pc;
+    bit in_handler;
+    longint handler_window;
+    bit [45:0] ras_cond_block;             // block of f's conditional
+    bit [45:0] ras_return_block;           // block of f's real return
+    tb_random rng;
+
+    function new(tb_random source);
+      rng = source;
+      in_handler = 0;
+      handler_window = 64'h3F00;
+      handler = pc_at(handler_window, 0);
+      ras_cond_block = '1;
+      ras_return_block = '1;
+    endfunction
+
+    function void add(bit [45:0] pc, int kind, bit [45:0] target, int pattern, int param);
+      branch_t b;
+      b.kind = 3'(kind);
+      b.target = target;
+      b.pattern = 3'(pattern);
+      b.param = 16'(param);
+      branches[longint'(pc)] = b;
+    endfunction
+
+    function void add_ijump(bit [45:0] pc, bit [45:0] t0, bit [45:0] t1, bit [45:0] t2);
+      int base;
+      base = targets.size();
+      targets.push_back(t0);
+      targets.push_back(t1);
+      targets.push_back(t2);
+      add(pc, BR_IJUMP, '0, 0, base);
+    endfunction
+
+    function void clear_window(longint window);
+      for (int s = 0; s < 8; s++) if (branches.exists(longint'(pc_at(window, s)))) branches.delete(longint'(pc_at(window, s)));
+    endfunction
+
+    function bit is_handler(bit [45:0] pc);
+      return longint'(pc[45:3]) >= handler_window && longint'(pc[45:3]) < handler_window + 2;
+    endfunction
+
+    function void restart();
+      call_stack.delete();
+      in_handler = 0;
+    endfunction
+
+    function bit cond_taken(longint key, branch_t b);
+      int n;
+      n = counts.exists(key) ? counts[key] : 0;
+      counts[key] = n + 1;
+      case (int'(b.pattern))
+        PAT_ALWAYS: return 1;
+        PAT_NEVER: return 0;
+        PAT_LOOP: return (n % int'(b.param)) != int'(b.param) - 1;
+        PAT_BIAS: return rng.below(100) < int'(b.param);
+        PAT_SEQ: return b.param[n % 16];
+        default: return n[0];
+      endcase
+    endfunction
+
+    function outcome_t run_block(bit [45:0] pc);
+      outcome_t o;
+      o = '0;
+      for (int s = int'(pc[2:0]); s < 8; s++) begin
+        longint key;
+        branch_t b;
+        key = longint'(pc_at(longint'(pc[45:3]), s));
+        if (!branches.exists(key)) continue;
+        b = branches[key];
+        if (int'(b.kind) == BR_COND && !cond_taken(key, b)) begin
+          o.nt_slots[s] = 1'b1;
+          if (s == 7) o.exit_valid = 1'b1;
+          continue;
+        end
+        o.taken = 1'b1;
+        o.exit_valid = 1'b1;
+        o.exit_slot = 3'(s);
+        case (int'(b.kind))
+          BR_COND: begin
+            o.kind = TYPE_COND;
+            o.next_pc = b.target;
+          end
+          BR_JUMP: begin
+            o.kind = TYPE_JUMP;
+            o.next_pc = b.target;
+          end
+          BR_CALL: begin
+            o.kind = TYPE_CALL;
+            o.next_pc = b.target;
+            call_stack.push_back(pc_at(longint'(pc[45:3]), s) + 46'd1);
+            if (call_stack.size() > 64) void'(call_stack.pop_front());
+          end
+          BR_RET: begin
+            o.kind = TYPE_RET;
+            if (call_stack.size() != 0) o.next_pc = call_stack.pop_back();
+            else o.next_pc = entry;
+          end
+          BR_IJUMP: begin
+            int n;
+            int index;
+            n = counts.exists(key) ? counts[key] : 0;
+            counts[key] = n + 1;
+            index = int'(b.param) + n % 3;
+            o.kind = TYPE_JUMP;
+            o.next_pc = targets[index];
+          end
+          default: begin
+            o.kind = TYPE_JUMP;
+            o.next_pc = iret_pc;
+            in_handler = 0;
+          end
+        endcase
+        return o;
+      end
+      o.exit_slot = 3'd7;
+      o.next_pc = {pc[45:3] + 43'd1, 3'b000};
+      return o;
+    endfunction
+
+    bit learnable = 0;                     // no random or long-period conditionals
+
+    function int pick_pattern(tb_random g, output int param);
+      int c;
+      c = g.below(100);
+      param = 0;
+      if (learnable) begin
+        if (c < 45) begin
+          param = 2 + g.below(5);
+          return PAT_LOOP;
+        end
+        if (c < 60) return PAT_ALT;
+        if (c < 80) return PAT_ALWAYS;
+        return PAT_NEVER;
+      end
+      if (c < 30) begin
+        param = 2 + g.below(5);
+        return PAT_LOOP;
+      end
+      if (c < 55) begin
+        param = int'(g.next() & 32'hFFFF);
+        return PAT_SEQ;
+      end
+      if (c < 70) begin
+        param = g.chance(50) ? 8 : 92;
+        return PAT_BIAS;
+      end
+      if (c < 80) return PAT_ALT;
+      if (c < 90) return PAT_ALWAYS;
+      return PAT_NEVER;
+    endfunction
+
+    // Main loop over a few windows that calls functions with loops, conditionals and nested calls.
+    // Each draw is taken into a variable of its own, so every simulator builds the same program.
+    function void build_general(tb_random g, int n_funcs, int n_main);
+      longint main_window;
+      longint fbase [16];
+      int fsize [16];
+      int pattern;
+      int param;
+      int a;
+      int b;
+      int c;
+      int d;
+      main_window = 64'h200;
+      entry = pc_at(main_window, 0);
+      for (int i = 0; i < n_funcs; i++) begin
+        fbase[i] = 64'h1000 + longint'(i) * 64'h53;
+        fsize[i] = 2 + g.below(3);
+      end
+      for (int i = 0; i < n_funcs; i++) begin
+        for (int w = 0; w < fsize[i]; w++) begin
+          longint window;
+          window = fbase[i] + longint'(w);
+          if (w == fsize[i] - 1) begin
+            a = g.below(5);
+            add(pc_at(window, 3 + a), BR_RET, '0, 0, 0);
+            continue;
+          end
+          c = g.below(10);
+          if (c < 3 && i + 1 < n_funcs) begin
+            a = g.below(4);
+            b = g.below(n_funcs - i - 1);
+            add(pc_at(window, a), BR_CALL, pc_at(fbase[i + 1 + b], 0), 0, 0);
+          end else if (c < 6) begin
+            pattern = pick_pattern(g, param);
+            a = g.below(4);
+            b = g.below(fsize[i] - w - 1);
+            d = g.below(3);
+            add(pc_at(window, a), BR_COND, pc_at(window + 1 + longint'(b), d), pattern, param);
+          end else if (c < 8 && w > 0) begin
+            a = g.below(4);
+            b = g.below(w);
+            d = g.below(4);
+            add(pc_at(window, 4 + a), BR_COND, pc_at(fbase[i] + longint'(b), 0), PAT_LOOP, 2 + d);
+          end
+          if (g.chance(30)) begin
+            pattern = pick_pattern(g, param);
+            if (!learnable) begin
+              pattern = PAT_SEQ;
+              param = int'(g.next() & 32'hFFFF);
+            end
+            a = g.below(3);
+            b = g.below(4);
+            add(pc_at(window, 5 + a), BR_COND, pc_at(window + 1, b), pattern, param);
+          end
+        end
+      end
+      for (int w = 0; w < n_main; w++) begin
+        longint window;
+        window = main_window + longint'(w);
+        if (w == n_main - 1) begin
+          add(pc_at(window, 6), BR_JUMP, entry, 0, 0);
+          continue;
+        end
+        if (g.chance(60)) begin
+          a = g.below(5);
+          b = g.below(n_funcs);
+          add(pc_at(window, a), BR_CALL, pc_at(fbase[b], 0), 0, 0);
+        end
+        if (g.chance(35)) begin
+          if (w > 1 && g.chance(50)) begin
+            a = g.below(2);
+            b = g.below(w);
+            d = g.below(3);
+            add(pc_at(window, 5 + a), BR_COND, pc_at(main_window + longint'(b), 0), PAT_LOOP, 2 + d);
+          end else begin
+            pattern = pick_pattern(g, param);
+            a = g.below(2);
+            b = g.below(4);
+            add(pc_at(window, 5 + a), BR_COND, pc_at(window + 1, b), pattern, param);
+          end
+        end
+      end
+    endfunction
+
+    // Interrupt handler: a conditional, then a return to the interrupted block.
+    function void build_handler();
+      add(pc_at(handler_window, 3), BR_COND, pc_at(handler_window + 1, 1), PAT_BIAS, 50);
+      add(pc_at(handler_window + 1, 4), BR_IRET, '0, 0, 0);
+    endfunction
+
+    // A function in another 2^42-byte region, called from the main loop.
+    function void build_far_call();
+      longint far_window;
+      far_window = (64'h5 << 37) | 64'h480;
+      add(pc_at(far_window, 2), BR_COND, pc_at(far_window + 1, 0), PAT_SEQ, 16'hB3C5);
+      add(pc_at(far_window + 1, 5), BR_RET, '0, 0, 0);
+      add(pc_at(64'h201, 7), BR_CALL, pc_at(far_window, 0), 0, 0);
+    endfunction
+
+    // f's conditional usually falls into a return. When it is taken but predicted not taken,
+    // the wrong path returns to the caller and calls g before the redirect arrives.
+    function bit low_bits_used(longint window);
+      foreach (branches[key]) if (((key >> 3) & 31) == (window & 31)) return 1;
+      return 0;
+    endfunction
+
+    function void build_ras_case();
+      longint caller;
+      longint f_window;
+      longint g_window;
+      caller = 64'h203;
+      g_window = 64'h2480;
+      f_window = 64'h2400;
+      // a target-buffer set of its own for each of f's blocks
+      for (int j = 0; j < 32; j++) begin
+        f_window = 64'h2400 + longint'(j);
+        if (!low_bits_used(f_window) && !low_bits_used(f_window + 1) && !low_bits_used(f_window + 4) &&
+            ((f_window + 4) & 31) != (g_window & 31) && (f_window & 31) != (g_window & 31) &&
+            ((f_window + 1) & 31) != (g_window & 31)) break;
+      end
+      clear_window(caller);
+      add(pc_at(caller, 1), BR_CALL, pc_at(f_window, 0), 0, 0);
+      add(pc_at(caller, 4), BR_CALL, pc_at(g_window, 0), 0, 0);
+      add(pc_at(f_window, 2), BR_COND, pc_at(f_window + 4, 0), PAT_BIAS, 30);
+      add(pc_at(f_window + 1, 1), BR_RET, '0, 0, 0);
+      add(pc_at(f_window + 4, 3), BR_RET, '0, 0, 0);
+      add(pc_at(g_window, 2), BR_RET, '0, 0, 0);
+      ras_cond_block = pc_at(f_window, 0);
+      ras_return_block = pc_at(f_window + 4, 0);
+    endfunction
+
+    // Chain of indirect jumps whose targets rotate, so every block is mispredicted and taken.
+    function void build_burst(tb_random g);
+      longint base [12];
+      for (int i = 0; i < 12; i++) base[i] = 64'h5000 + longint'(i) * 64'h11;
+      for (int i = 0; i < 12; i++) begin
+        add_ijump(pc_at(base[i], g.below(8)), pc_at(base[(i + 1) % 12], 0), pc_at(base[(i + 5) % 12], 0),
+                  pc_at(base[(i + 7) % 12], 0));
+      end
+      entry = pc_at(base[0], 0);
+    endfunction
+  endclass
+
+endpackage
+
+module conwy_bpu_tb;
+  import bpu_pkg::*;
+  import bpu_model_pkg::*;
+  import bpu_tb_pkg::*;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic upd_valid = 1'b0;
+  logic [111:0] upd_data = '0;
+  wire upd_ready;
+  logic rdr_valid = 1'b0;
+  logic [55:0] rdr_data = '0;
+  wire pred_valid;
+  wire [127:0] pred_data;
+  logic pred_ready = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_cfg_n = 1'b1;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [3:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  conwy_bpu dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_ready(upd_ready),
+    .rdr_valid(rdr_valid),
+    .rdr_data(rdr_data),
+    .pred_valid(pred_valid),
+    .pred_data(pred_data),
+    .pred_ready(pred_ready),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0667;
+  real cfg_period_ns = 10.0;
+  real core_high_ns = 0.533;
+  real core_low_ns = 0.534;
+  bit settings_read = 0;
+
+  function automatic void read_settings();
+    if (settings_read) return;
+    settings_read = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
+  endfunction
+
+  // CLOCKS
+  real last_cfg_rise = 0.0;
+
+  initial begin
+    read_settings();
+    clk_core = 1'b0;
+    #(0.25);
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_cfg = 1'b0;
+    #(3.3);
+    forever begin
+      #(cfg_period_ns / 2.0) clk_cfg = 1'b1;
+      last_cfg_rise = $realtime;
+      #(cfg_period_ns / 2.0) clk_cfg = 1'b0;
+    end
+  end
+
+  // BENCH STATE
+  bpu_model model = new(CKPT_DEPTH);
+  bpu_program prog;
+  tb_random rng;
+  tb_random prog_rng;
+  int depth;
+  bit failed = 0;
+  bit reset_seen = 0;
+  longint core_edges = 0;
+  longint cfg_edges = 0;
+
+  // back-end knobs
+  bit traffic_on = 0;
+  int lat_min = 8;
+  int lat_max = 8;
+  int ready_pct = 100;
+  int interrupt_pct = 0;
+  int bogus_pct = 0;
+  int wait_full_pct = 0;
+  int upd_delay_max = 0;
+  int update_lag = 0;
+  bit burst_mode = 0;
+  int hold_until = 0;
+
+  // fetch target queue of the back end
+  typedef struct packed {
+    int seq;
+    pred_t msg;
+    int first;
+    int last;
+    int due;
+    bit resolved;
+    bit wait_full;
+    int resolve_cycle;
+    upd_t update;
+  } ftq_entry_t;
+
+  typedef struct packed {
+    upd_t data;
+    int earliest;
+  } upd_entry_t;
+
+  typedef struct packed {
+    int at;
+    bit [45:0] target;
+  } boot_t;
+
+  ftq_entry_t ftq [$];
+  upd_entry_t uq [$];
+  boot_t boots [$];
+  bit [3:0] ftq_epoch = 0;
+  bit upd_held = 0;
+  upd_t upd_current = '0;
+  bit [45:0] exec_pc = '0;
+  int last_redirect = -100;
+  int last_upd_taken = -100;
+  bit awaiting_new_path = 0;
+  bit second_bogus = 0;
+  bit follow_up_bogus = 0;
+  bit bursting = 0;
+  bit dummy_update_at_zero = 0;
+  int ready_low_run = 0;
+
+  // statistics
+  int window_start = 0;
+  int window_end = 0;
+  int window_blocks = 0;
+  int override_latency_max = 0;
+  int override_latency_count = 0;
+  int redirect_latency_max = 0;
+  int redirect_latency_count = 0;
+  int redirects_sent = 0;
+  int mispredict_redirects = 0;
+  int interrupts_sent = 0;
+  int bogus_sent = 0;
+  int bogus_none_live = 0;
+  int bogus_with_update = 0;
+  int bogus_follow_ups = 0;
+  int blocks_executed = 0;
+  int discard_early = 0;
+  int discard_late = 0;
+  int overrides_seen = 0;
+  int lost_overrides = 0;
+  int ras_case_repairs_seen = 0;
+  int ras_case_returns_ok = 0;
+  int ras_repairs_at_cond = -1;
+  int status_checks = 0;
+  int core_resets = 0;
+  int cfg_resets = 0;
+  int reads_checked = 0;
+  int writes_checked = 0;
+  int reset_checks = 0;
+  int mispredicts_by_kind [5];
+
+  // REPORTING
+  function automatic void fail(string text);
+    if (failed) return;
+    failed = 1;
+    $display("BENCH FAIL %s (test %s, time %0t)", text, test_name, $realtime);
+    $finish;
+  endfunction
+
+  function automatic void mismatch(int x, string field, logic [63:0] expected, logic [63:0] got);
+    $display("MISMATCH cycle %0d field %s expected %h got %h", x, field, expected, got);
+  endfunction
+
+  function automatic bit compare_pred(int x, pred_t e, logic [127:0] raw);
+    pred_t g;
+    bit bad;
+    g = raw;
+    bad = 0;
+    if (g.block_pc !== e.block_pc) begin mismatch(x, "block_pc", 64'(e.block_pc), 64'(g.block_pc)); bad = 1; end
+    if (g.next_pc !== e.next_pc) begin mismatch(x, "next_pc", 64'(e.next_pc), 64'(g.next_pc)); bad = 1; end
+    if (g.exit_slot !== e.exit_slot) begin mismatch(x, "exit_slot", 64'(e.exit_slot), 64'(g.exit_slot)); bad = 1; end
+    if (g.taken !== e.taken) begin mismatch(x, "taken", 64'(e.taken), 64'(g.taken)); bad = 1; end
+    if (g.kind !== e.kind) begin mismatch(x, "type", 64'(e.kind), 64'(g.kind)); bad = 1; end
+    if (g.ckpt_id !== e.ckpt_id) begin mismatch(x, "ckpt_id", 64'(e.ckpt_id), 64'(g.ckpt_id)); bad = 1; end
+    if (g.override !== e.override) begin mismatch(x, "override", 64'(e.override), 64'(g.override)); bad = 1; end
+    if (g.provider !== e.provider) begin mismatch(x, "provider", 64'(e.provider), 64'(g.provider)); bad = 1; end
+    if (g.epoch !== e.epoch) begin mismatch(x, "epoch", 64'(e.epoch), 64'(g.epoch)); bad = 1; end
+    if (g.cond_slots !== e.cond_slots) begin mismatch(x, "cond_slots", 64'(e.cond_slots), 64'(g.cond_slots)); bad = 1; end
+    if (g.confidence !== e.confidence) begin mismatch(x, "confidence", 64'(e.confidence), 64'(g.confidence)); bad = 1; end
+    if (g.alt_provider !== e.alt_provider) begin mismatch(x, "alt_provider", 64'(e.alt_provider), 64'(g.alt_provider)); bad = 1; end
+    if (g.useful !== e.useful) begin mismatch(x, "useful", 64'(e.useful), 64'(g.useful)); bad = 1; end
+    if (g.alt_used !== e.alt_used) begin mismatch(x, "alt_used", 64'(e.alt_used), 64'(g.alt_used)); bad = 1; end
+    if (g.lookup_lost !== e.lookup_lost) begin mismatch(x, "lookup_lost", 64'(e.lookup_lost), 64'(g.lookup_lost)); bad = 1; end
+    return bad;
+  endfunction
+
+  // REGISTER PORT HOST
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_REQ = 1;
+  localparam int HOST_RELEASE = 2;
+
+  int host_state = HOST_IDLE;
+  bit host_start = 0;
+  bit host_done = 0;
+  bit host_is_write = 0;
+  bit [3:0] host_addr = '0;
+  bit [31:0] host_wdata = '0;
+  bit [31:0] host_rdata = '0;
+  real host_req_time = 0.0;
+  bit host_start_at_cfg_zero = 0;
+  bit host_zero_write = 0;
+  bit [3:0] host_zero_addr = '0;
+  bit [31:0] host_zero_wdata = '0;
+  bit write_anchored = 0;
+  bit ready_at_anchor = 0;
+  bit write_completed = 0;
+  real write_ack_time = 0.0;
+  bit reset_during_transfer = 0;
+  bit busy_during_read = 0;
+  longint withdraw_until = -1;
+  bit [31:0] read_values [$];
+  int cfg_release_edges = 0;
+  bit cfg_in_reset = 0;
+  int cfg_cycle = 0;
+
+  function automatic bit write_may_be_pending();
+    if (write_anchored) return 0;
+    if (host_state == HOST_REQ && host_is_write) return 1;
+    return core_edges <= withdraw_until;
+  endfunction
+
+  function automatic void collect_read_value();
+    bit [31:0] v;
+    if (host_state != HOST_REQ || host_is_write) return;
+    if (model.in_reset || model.busy()) busy_during_read = 1;
+    v = model.reg_value(host_addr);
+    if (read_values.size() == 0 || read_values[read_values.size() - 1] != v) read_values.push_back(v);
+  endfunction
+
+  function automatic void host_begin(bit write, bit [3:0] addr, bit [31:0] data);
+    host_is_write = write;
+    host_addr = addr;
+    host_wdata = data;
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = data;
+    host_state = HOST_REQ;
+    host_req_time = $realtime;
+    host_done = 0;
+    write_anchored = 0;
+    write_completed = 0;
+    reset_during_transfer = 0;
+    busy_during_read = model.in_reset || model.busy();
+    read_values.delete();
+    read_values.push_back(model.reg_value(addr));
+  endfunction
+
+  always @(negedge clk_cfg) begin
+    if (!failed) begin
+      if (!rst_cfg_n) begin
+        cfg_in_reset = 1;
+        cfg_release_edges = 0;
+      end else begin
+        if (reset_seen && $isunknown(cfg_ack)) fail("cfg_ack is unknown");
+        if (reset_seen && cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail("cfg_rdata is unknown while cfg_ack is high");
+        if (!cfg_in_reset) cfg_cycle++;
+        host_step();
+      end
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_edges++;
+    if (rst_cfg_n && cfg_in_reset) begin
+      cfg_release_edges++;
+      if (cfg_release_edges == 2) begin
+        cfg_in_reset = 0;
+        cfg_cycle = -1;
+      end
+    end
+  end
+
+  function automatic void host_step();
+    if (cfg_in_reset) begin
+      if (cfg_ack !== 1'b0) fail("cfg_ack is not low while the register port is in reset");
+      return;
+    end
+    case (host_state)
+      HOST_IDLE: begin
+        if (cfg_ack !== 1'b0) fail("cfg_ack is high with no request");
+        if (host_start_at_cfg_zero && cfg_cycle == 0) begin
+          host_start_at_cfg_zero = 0;
+          host_begin(host_zero_write, host_zero_addr, host_zero_wdata);
+        end else if (host_start) begin
+          host_start = 0;
+          host_begin(host_is_write, host_addr, host_wdata);
+        end
+      end
+      HOST_REQ: begin
+        if (cfg_ack === 1'b1) begin
+          host_rdata = cfg_rdata;
+          if (host_is_write) begin
+            if (!write_completed) fail($sformatf("write to %0d acknowledged before the unit applied it", host_addr));
+            if (!reset_during_transfer && ($realtime - write_ack_time > 6.0 * cfg_period_ns))
+              fail($sformatf("write to %0d acknowledged %0.1f ns after the core side", host_addr, $realtime - write_ack_time));
+            writes_checked++;
+          end else begin
+            bit found;
+            found = 0;
+            foreach (read_values[i]) if (read_values[i] == host_rdata) found = 1;
+            if (!found) begin
+              $display("MISMATCH cfg read of register %0d: got %h, expected one of %p", host_addr, host_rdata, read_values);
+              fail("cfg_rdata");
+            end
+            if (!reset_during_transfer && !busy_during_read && $realtime - host_req_time > 9.0 * cfg_period_ns)
+              fail($sformatf("read of %0d took %0.1f ns", host_addr, $realtime - host_req_time));
+            reads_checked++;
+          end
+          cfg_req = 1'b0;
+          host_state = HOST_RELEASE;
+        end
+      end
+      default: begin
+        if (cfg_ack === 1'b1) begin
+          if (cfg_rdata !== host_rdata && !host_is_write) fail("cfg_rdata changed while cfg_ack was high");
+        end else begin
+          host_state = HOST_IDLE;
+          host_done = 1;
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic cfg_access(bit write, bit [3:0] addr, bit [31:0] data, output bit [31:0] rdata);
+    wait (host_state == HOST_IDLE && !host_start);
+    host_is_write = write;
+    host_addr = addr;
+    host_wdata = data;
+    host_done = 0;
+    host_start = 1;
+    wait (host_done);
+    rdata = host_rdata;
+  endtask
+
+  task automatic cfg_write_reg(bit [3:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    cfg_access(1, addr, data, unused);
+  endtask
+
+  task automatic cfg_read_reg(bit [3:0] addr, output bit [31:0] data);
+    cfg_access(0, addr, 32'd0, data);
+  endtask
+
+  // BACK END
+  function automatic int latency();
+    if (lat_max <= lat_min) return lat_min;
+    return lat_min + rng.below(lat_max - lat_min + 1);
+  endfunction
+
+  function automatic void send_redirect(int x, rdr_t r);
+    rdr_valid = 1'b1;
+    rdr_data = r;
+    ftq_epoch = ftq_epoch + 4'd1;
+    last_redirect = x;
+    awaiting_new_path = x >= SWEEP_CYCLES - 1;
+    redirects_sent++;
+    foreach (ftq[i]) model.forget(ftq[i].seq);
+    ftq.delete();
+  endfunction
+
+  function automatic void fire_head_redirect(int x);
+    ftq_entry_t e;
+    rdr_t r;
+    e = ftq.pop_front();
+    r = '0;
+    r.target = e.update.next_pc;
+    r.ckpt_id = e.msg.ckpt_id;
+    r.taken = e.update.taken;
+    r.kind = e.update.kind;
+    r.slot = e.update.exit_slot;
+    model.forget(e.seq);
+    send_redirect(x, r);
+    uq.push_back('{data: e.update, earliest: x + (upd_delay_max > 0 ? rng.below(upd_delay_max + 1) : 0)});
+    mispredict_redirects++;
+  endfunction
+
+  function automatic bit wait_full_done(int x);
+    if (!ftq[0].wait_full) return 1;
+    if (uq.size() == 0 && !upd_held && x > last_upd_taken + 1 && model.live_count() == depth) return 1;
+    return x - ftq[0].resolve_cycle > 80;
+  endfunction
+
+  function automatic void fire_bogus(int x);
+    rdr_t r;
+    int base;
+    r = '0;
+    base = rng.below(16);
+    // The block stepped in this cycle takes the id counter and is live at the restart.
+    for (int k = 0; k < 16; k++) begin
+      if (!model.is_live_id(4'(base + k)) && 4'(base + k) != model.id_counter) begin
+        r.ckpt_id = 4'(base + k);
+        break;
+      end
+    end
+    r.target = prog.handler;
+    r.taken = 1'b1;
+    r.kind = TYPE_JUMP;
+    r.slot = exec_pc[2:0];
+    if (!prog.in_handler) prog.iret_pc = exec_pc;
+    prog.in_handler = 1;
+    exec_pc = prog.handler;
+    if (model.live_count() == 0) bogus_none_live++;
+    if (upd_held) bogus_with_update++;
+    send_redirect(x, r);
+    bogus_sent++;
+  endfunction
+
+  // A restored checkpoint must be older than its return-stack capture in t+2.
+  function automatic bit can_bogus(int x, bit follow_up);
+    int oldest;
+    if (uq.size() != 0 || x <= last_upd_taken + 2) return 0;
+    if (upd_held && !model.upd_ready_out()) return 0;
+    oldest = model.oldest_live_step();
+    if (follow_up) return oldest >= 0 && oldest <= x - 5;
+    if (prog.in_handler || x < last_redirect + 12) return 0;
+    return oldest < 0 || oldest <= x - 5;
+  endfunction
+
+  function automatic void resolve_head(int x);
+    ftq_entry_t e;
+    outcome_t o;
+    upd_t u;
+    bit mispredicted;
+    e = ftq[0];
+    if (model.blocks.exists(e.seq) && model.blocks[e.seq].cancelled)
+      fail($sformatf("block %h of a cancelled path reached execution", e.msg.block_pc));
+    if (e.msg.block_pc != exec_pc)
+      fail($sformatf("delivered block %h is off the program path, expected %h", e.msg.block_pc, exec_pc));
+    u = '0;
+    u.block_pc = e.msg.block_pc;
+    u.ckpt_id = e.msg.ckpt_id;
+    if (interrupt_pct > 0 && !prog.in_handler && !prog.is_handler(e.msg.block_pc) && rng.chance(interrupt_pct)) begin
+      rdr_t r;
+      r = '0;
+      r.target = prog.handler;
+      r.ckpt_id = e.msg.ckpt_id;
+      r.taken = 1'b1;
+      r.kind = TYPE_JUMP;
+      r.slot = e.msg.block_pc[2:0];
+      u.next_pc = prog.handler;
+      u.exit_slot = e.msg.block_pc[2:0];
+      u.taken = 1'b1;
+      u.kind = TYPE_JUMP;
+      u.mispredicted = 1'b1;
+      prog.iret_pc = e.msg.block_pc;
+      prog.in_handler = 1;
+      exec_pc = prog.handler;
+      void'(ftq.pop_front());
+      model.forget(e.seq);
+      send_redirect(x, r);
+      uq.push_back('{data: u, earliest: x});
+      interrupts_sent++;
+      return;
+    end
+    o = prog.run_block(e.msg.block_pc);
+    blocks_executed++;
+    exec_pc = o.next_pc;
+    mispredicted = e.msg.taken != o.taken || e.msg.next_pc != o.next_pc || (o.taken && e.msg.exit_slot != o.exit_slot);
+    u.next_pc = o.next_pc;
+    u.exit_slot = o.exit_slot;
+    u.taken = o.taken;
+    u.kind = o.kind;
+    u.mispredicted = mispredicted;
+    u.nt_slots = o.nt_slots;
+    u.exit_valid = o.exit_valid;
+    if (e.msg.block_pc == prog.ras_cond_block) ras_repairs_at_cond = model.ras_repairs;
+    if (e.msg.block_pc == prog.ras_return_block && ras_repairs_at_cond >= 0 && model.ras_repairs > ras_repairs_at_cond) begin
+      ras_case_repairs_seen++;
+      if (!mispredicted) ras_case_returns_ok++;
+      ras_repairs_at_cond = -1;
+    end
+    if (mispredicted) begin
+      mispredicts_by_kind[o.taken ? int'(o.kind) : 4]++;
+      ftq[0].resolved = 1;
+      ftq[0].update = u;
+      ftq[0].resolve_cycle = x;
+      ftq[0].wait_full = wait_full_pct > 0 && rng.chance(wait_full_pct);
+      if (wait_full_done(x)) fire_head_redirect(x);
+    end else begin
+      void'(ftq.pop_front());
+      model.forget(e.seq);
+      uq.push_back('{data: u, earliest: x + update_lag});
+    end
+  endfunction
+
+  function automatic bit updates_allowed(int x);
+    if (x < hold_until) return 0;
+    if (!burst_mode) return 1;
+    if (!bursting) begin
+      if (uq.size() >= depth - 1) bursting = 1;
+      else if (uq.size() != 0 && x - uq[uq.size() - 1].earliest > 30) bursting = 1;
+    end
+    return bursting;
+  endfunction
+
+  function automatic void backend_drive(int x);
+    rdr_valid = 1'b0;
+    rdr_data = '0;
+    if (boots.size() != 0 && x >= boots[0].at) begin
+      rdr_t r;
+      boot_t b;
+      b = boots.pop_front();
+      r = '0;
+      r.target = b.target;
+      r.taken = 1'b1;
+      r.kind = TYPE_JUMP;
+      exec_pc = b.target;
+      prog.restart();
+      send_redirect(x, r);
+    end else if (traffic_on && x >= SWEEP_CYCLES) begin
+      if (!upd_held && uq.size() != 0 && uq[0].earliest <= x && updates_allowed(x)) begin
+        upd_entry_t e;
+        e = uq.pop_front();
+        upd_current = e.data;
+        upd_held = 1;
+      end
+      if (second_bogus) begin
+        second_bogus = 0;
+        fire_bogus(x);
+      end else if (ftq.size() != 0 && ftq[0].resolved) begin
+        if (wait_full_done(x)) fire_head_redirect(x);
+      end else if (follow_up_bogus && can_bogus(x, 1)) begin
+        follow_up_bogus = 0;
+        fire_bogus(x);
+        bogus_follow_ups++;
+      end else if (bogus_pct > 0 && can_bogus(x, 0) && rng.chance(upd_held ? 8 * bogus_pct : bogus_pct)) begin
+        fire_bogus(x);
+        second_bogus = rng.chance(40);
+        follow_up_bogus = !second_bogus && rng.chance(50);
+      end else if (ftq.size() != 0 && model.block_final(ftq[0].seq) && x >= ftq[0].due) begin
+        resolve_head(x);
+      end
+    end
+
+    if (bursting && uq.size() == 0 && !upd_held) bursting = 0;
+    if (!upd_held && traffic_on && uq.size() != 0 && uq[0].earliest <= x && updates_allowed(x)) begin
+      upd_entry_t e;
+      e = uq.pop_front();
+      upd_current = e.data;
+      upd_held = 1;
+    end
+    if (dummy_update_at_zero && x == 0) begin
+      dummy_update_at_zero = 0;
+      upd_current = '0;
+      upd_current.ckpt_id = 4'd9;
+      upd_current.block_pc = 46'h123;
+      upd_current.next_pc = 46'h128;
+      upd_current.exit_slot = 3'd7;
+      upd_held = 1;
+    end
+    upd_valid = upd_held;
+    upd_data = upd_current;
+
+    if (ready_pct >= 100) pred_ready = 1'b1;
+    else if (ready_low_run > 0) begin
+      ready_low_run--;
+      pred_ready = 1'b0;
+    end else if (!rng.chance(ready_pct)) begin
+      ready_low_run = rng.below(10);
+      pred_ready = 1'b0;
+    end else pred_ready = 1'b1;
+  endfunction
+
+  function automatic void receive(int x, pred_t m, int seq);
+    int idx;
+    if (m.epoch != ftq_epoch) begin
+      if (x <= last_redirect + 1) discard_early++;
+      else discard_late++;
+      return;
+    end
+    if (!m.override) begin
+      ftq_entry_t e;
+      if (awaiting_new_path) begin
+        awaiting_new_path = 0;
+        if (x - last_redirect > redirect_latency_max) redirect_latency_max = x - last_redirect;
+        redirect_latency_count++;
+      end
+      if (x >= window_start && x < window_end) window_blocks++;
+      e = '0;
+      e.seq = seq;
+      e.msg = m;
+      e.first = x;
+      e.last = x;
+      e.due = x + latency();
+      ftq.push_back(e);
+      return;
+    end
+    overrides_seen++;
+    if (m.lookup_lost) begin
+      lost_overrides++;
+      if (m.taken) fail("an override of a lookup-lost block predicts taken");
+    end
+    idx = -1;
+    for (int i = ftq.size() - 1; i >= 0; i--) if (idx < 0 && ftq[i].msg.ckpt_id == m.ckpt_id && !ftq[i].resolved) idx = i;
+    if (idx < 0) begin
+      fail($sformatf("override with id %0d names no block in the fetch target queue", m.ckpt_id));
+      return;
+    end
+    if (x - ftq[idx].first > override_latency_max) override_latency_max = x - ftq[idx].first;
+    override_latency_count++;
+    ftq[idx].msg = m;
+    ftq[idx].last = x;
+    ftq[idx].due = x + latency();
+    while (ftq.size() > idx + 1) begin
+      ftq_entry_t dropped;
+      dropped = ftq.pop_back();
+      model.forget(dropped.seq);
+    end
+  endfunction
+
+  // CORE CLOCK
+  always @(negedge clk_core) begin
+    if (!failed) core_negedge();
+  end
+
+  function automatic void core_negedge();
+    int x;
+    bit expected_ready;
+    if (reset_seen) begin
+      if ($isunknown(upd_ready)) fail("upd_ready is unknown");
+      if ($isunknown(pred_valid)) fail("pred_valid is unknown");
+      if (pred_valid === 1'b1 && $isunknown(pred_data)) fail("pred_data is unknown while pred_valid is high");
+    end
+    collect_read_value();
+    if (model.in_reset) begin
+      if (reset_seen && (upd_ready !== 1'b0 || pred_valid !== 1'b0)) begin
+        mismatch(-1, "handshake in reset", 64'd0, {62'd0, upd_ready, pred_valid});
+        fail("a handshake output is high during core reset");
+      end
+      rdr_valid = 1'b0;
+      upd_valid = upd_held;
+      return;
+    end
+    x = model.cycle;
+
+    expected_ready = model.upd_ready_out();
+    if (upd_ready !== expected_ready) begin
+      if (upd_ready === 1'b0 && expected_ready && write_may_be_pending()) begin
+        model.anchor_write(host_addr, host_wdata);
+        write_anchored = 1;
+        if (ready_at_anchor) begin
+          ready_at_anchor = 0;
+          ready_pct = 100;
+        end
+      end else begin
+        mismatch(x, "upd_ready", 64'(expected_ready), 64'(upd_ready));
+        fail("upd_ready");
+      end
+    end
+    if (write_anchored && model.write_active && x == model.write_s && !write_completed) begin
+      write_completed = 1;
+      write_ack_time = $realtime;
+    end
+
+    if (pred_valid !== model.pred_valid_out()) begin
+      mismatch(x, "pred_valid", 64'(model.pred_valid_out()), 64'(pred_valid));
+      if (model.pred_valid_out()) $display("  expected message %p", model.pred_data_out());
+      else $display("  got message %h", pred_data);
+      fail("pred_valid");
+    end else if (pred_valid === 1'b1) begin
+      if (compare_pred(x, model.pred_data_out(), pred_data)) fail("pred_data");
+    end
+    if (model.error_count != 0) fail({"model: ", model.last_error});
+
+    backend_drive(x);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!failed) core_posedge();
+  end
+
+  function automatic void core_posedge();
+    int x;
+    core_edges++;
+    if (rst_core_n && !model.in_reset) begin
+      x = model.cycle;
+      if (model.pred_valid_out() && pred_ready) receive(x, model.pred_data_out(), model.head_seq());
+      if (upd_valid && model.upd_ready_out()) begin
+        upd_held = 0;
+        last_upd_taken = x;
+      end
+    end
+    model.clock(rst_core_n, rdr_valid, rdr_data, upd_valid, upd_data, pred_ready);
+  endfunction
+
+  // RESETS
+  // Assert one or both resets between clock edges and check that no handshake can complete.
+  function automatic void on_core_reset();
+    model.reset_assert();
+    foreach (ftq[i]) model.forget(ftq[i].seq);
+    ftq.delete();
+    uq.delete();
+    upd_held = 0;
+    upd_valid = 1'b0;
+    rdr_valid = 1'b0;
+    ftq_epoch = 0;
+    second_bogus = 0;
+    follow_up_bogus = 0;
+    bursting = 0;
+    awaiting_new_path = 0;
+    exec_pc = prog.entry;
+    prog.restart();
+    if (host_state == HOST_REQ) begin
+      reset_during_transfer = 1;
+      if (host_is_write) write_anchored = 0;
+    end
+    core_resets++;
+  endfunction
+
+  function automatic void on_cfg_reset();
+    if (host_state == HOST_REQ && host_is_write && !write_anchored) withdraw_until = core_edges + 6;
+    if (host_state != HOST_IDLE) begin
+      host_done = 1;
+    end
+    host_state = HOST_IDLE;
+    cfg_req = 1'b0;
+    cfg_in_reset = 1;
+    cfg_release_edges = 0;
+    cfg_resets++;
+  endfunction
+
+  task automatic check_handshakes_low(bit core, bit cfg);
+    #(0.002);
+    if (core && (upd_ready !== 1'b0 || pred_valid !== 1'b0)) fail("upd_ready or pred_valid did not fall with rst_core_n");
+    if (cfg && cfg_ack !== 1'b0) fail("cfg_ack did not fall with rst_cfg_n");
+    reset_checks++;
+  endtask
+
+  // Core reset of the given length in core cycles, asserted at the given fraction of a cycle after a rising edge.
+  task automatic core_reset(int cycles, real phase);
+    @(posedge clk_core);
+    #(phase * period_ns);
+    rst_core_n = 1'b0;
+    on_core_reset();
+    check_handshakes_low(1, 0);
+    repeat (cycles) @(posedge clk_core);
+    #(phase * period_ns - 0.002);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Register-port reset of the given length in clk_cfg cycles.
+  task automatic cfg_reset(int cycles, real phase_ns);
+    @(posedge clk_cfg);
+    #(phase_ns);
+    rst_cfg_n = 1'b0;
+    on_cfg_reset();
+    check_handshakes_low(0, 1);
+    repeat (cycles) @(posedge clk_cfg);
+    #(phase_ns - 0.002);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Both resets together, each at its minimum length, from one point between edges.
+  task automatic both_resets_min();
+    @(posedge clk_cfg);
+    #(2.1);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    on_core_reset();
+    on_cfg_reset();
+    check_handshakes_low(1, 1);
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        #(0.3 * period_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk_cfg);
+        #(2.1);
+        rst_cfg_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_out_of_reset();
+    wait (!model.in_reset && model.cycle >= 1);
+  endtask
+
+  task automatic wait_cycle(int target);
+    wait (!model.in_reset && model.cycle >= target);
+  endtask
+
+  task automatic wait_idle();
+    wait (!model.in_reset && model.cycle > SWEEP_CYCLES && !model.write_active);
+    @(negedge clk_core);
+  endtask
+
+  // Boot redirects scheduled after the next core reset ends.
+  function automatic void schedule_boot(int at, bit [45:0] target);
+    boots.push_back('{at: at, target: target});
+  endfunction
+
+  // START OF A RUN
+  task automatic power_on(int core_cycles, int cfg_cycles);
+    #(1.0);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    reset_seen = 1;
+    on_core_reset();
+    on_cfg_reset();
+    check_handshakes_low(1, 1);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk_core);
+        #(0.3 * period_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (cfg_cycles) @(posedge clk_cfg);
+        #(2.0);
+        rst_cfg_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic read_and_check(bit [3:0] addr);
+    bit [31:0] value;
+    cfg_read_reg(addr, value);
+  endtask
+
+  // Reads with the traffic frozen, so each value is exact.
+  task automatic freeze_and_read_counters();
+    bit [31:0] value;
+    bit was_on;
+    was_on = traffic_on;
+    traffic_on = 0;
+    wait_cycles(80);
+    for (int a = 0; a < 6; a++) begin
+      cfg_read_reg(4'(a), value);
+      if (read_values.size() != 1) fail($sformatf("register %0d changed while traffic was frozen", a));
+    end
+    traffic_on = was_on;
+  endtask
+
+  function automatic void print_summary();
+    $display("INFO cycles %0d blocks %0d executed %0d overrides %0d redirects %0d (mispredict %0d, interrupt %0d, unmatched %0d)",
+             model.cycle, model.blocks_count, blocks_executed, overrides_seen, redirects_sent, mispredict_redirects,
+             interrupts_sent, bogus_sent);
+    $display("INFO restores matched %0d oldest %0d none %0d, longest wrong path %0d, lookups lost %0d, ras repairs %0d",
+             model.restores_matched, model.restores_oldest, model.restores_none, model.max_wrong_path,
+             model.lookups_lost, model.ras_repairs);
+    $display("INFO mispredicted conditional %0d, jump %0d, call %0d, return %0d, fall-through %0d",
+             mispredicts_by_kind[0], mispredicts_by_kind[1], mispredicts_by_kind[2], mispredicts_by_kind[3],
+             mispredicts_by_kind[4]);
+    $display("INFO discarded early %0d late %0d, reads %0d, writes %0d, resets core %0d cfg %0d",
+             discard_early, discard_late, reads_checked, writes_checked, core_resets, cfg_resets);
+  endfunction
+
+  function automatic void require(bit condition, string text);
+    if (!condition) fail({"coverage: ", text});
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    read_settings();
+    limit_ns = 150000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    fail("watchdog expired");
+  end
+
+  // TESTS
+  initial begin
+    read_settings();
+    depth = CKPT_DEPTH;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    prog_rng = new(64'(seed) * 64'd104729 + 64'd3);
+    prog = new(rng);
+    $display("INFO test %s seed %0d clk_core %0.4f ns depth %0d", test_name, seed, period_ns, depth);
+
+    case (test_name)
+      "workload": run_workload();
+      "redirects": run_redirects();
+      "overrides": run_overrides();
+      "corner": run_corner();
+      "ras": run_ras();
+      "unmatched": run_unmatched();
+      "btb_burst": run_btb_burst();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (!failed) begin
+      print_summary();
+      $display("FIGURE cycles %0d", core_edges);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    schedule_boot(0, prog.entry);
+    power_on(6, 5);
+    wait_cycle(SWEEP_CYCLES + 8);
+  endtask
+
+  task automatic run_workload();
+    prog.learnable = 1;
+    prog.build_general(prog_rng, 8, 10);
+    start_traffic();
+    window_start = 2000;
+    window_end = 30000;
+    wait_cycle(window_end);
+    freeze_and_read_counters();
+    $display("INFO window cycles %0d to %0d, blocks %0d, overrides measured %0d, redirects measured %0d", window_start,
+             window_end, window_blocks, override_latency_count, redirect_latency_count);
+    require(override_latency_count >= 50, "fewer than 50 overrides measured");
+    require(redirect_latency_count >= 50, "fewer than 50 redirects measured");
+    $display("FIGURE blocks_per_kcycle %0d", (window_blocks * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
+    $display("FIGURE override_latency_max %0d", override_latency_max);
+    $display("FIGURE redirect_latency_max %0d", redirect_latency_max);
+  endtask
+
+  task automatic run_redirects();
+    prog.build_general(prog_rng, 8, 10);
+    prog.build_handler();
+    prog.build_far_call();
+    interrupt_pct = 2;
+    wait_full_pct = 50;
+    upd_delay_max = 3;
+    lat_min = 8;
+    lat_max = 12;
+    start_traffic();
+    wait_cycle(14000);
+    $display("INFO restores after a wrong path that held every other checkpoint %0d", model.full_wrong_paths);
+    require(model.full_wrong_paths >= 20, "fewer than 20 wrong paths used every checkpoint");
+    require(interrupts_sent >= 10, "fewer than 10 interrupts");
+    require(model.restores_matched >= 200, "fewer than 200 matched restores");
+  endtask
+
+  task automatic run_corner();
+    prog.build_general(prog_rng, 8, 10);
+    wait_full_pct = 100;
+    upd_delay_max = 0;
+    start_traffic();
+    wait_cycle(8000);
+    $display("INFO redirect and update of one block in one cycle with all checkpoints live: %0d", model.redirect_update_full);
+    require(model.redirect_update_full >= 20, "fewer than 20 redirects met their update with all checkpoints live");
+  endtask
+
+  task automatic run_ras();
+    prog.build_general(prog_rng, 4, 6);
+    prog.build_ras_case();
+    lat_min = 9;
+    lat_max = 14;
+    start_traffic();
+    wait_cycle(12000);
+    $display("INFO return-stack repairs on f's path %0d, f's returns predicted after them %0d", ras_case_repairs_seen,
+             ras_case_returns_ok);
+    require(ras_case_repairs_seen >= 3, "the wrong path in f never overwrote the return address");
+    require(ras_case_returns_ok >= 1, "f's return was never predicted after a repair");
+  endtask
+
+  // Overrides with every checkpoint live: after training, level 0 is emptied and no longer trained,
+  // so the main predictor overrides almost every taken block.
+  task automatic run_overrides();
+    bit [31:0] status;
+    int awaiting;
+    int blocks_before;
+    prog.build_general(prog_rng, 8, 10);
+    lat_min = 8;
+    lat_max = 10;
+    start_traffic();
+    wait_cycle(3000);
+    cfg_write_reg(REG_CTRL, 32'h5);
+    cfg_write_reg(REG_INVAL, 32'h1);
+    blocks_before = int'(model.blocks_count);
+    lat_min = 2 * depth;
+    lat_max = 3 * depth;
+    for (int round = 0; round < 80 && (model.overrides_full < 200 || status_checks < 8); round++) begin
+      wait_cycles(150);
+      hold_until = model.cycle + 170;
+      if (round % 3 != 2) continue;
+      wait_cycles(200);
+      traffic_on = 0;
+      wait_cycles(60);
+      cfg_read_reg(REG_STATUS, status);
+      awaiting = ftq.size() + uq.size() + (upd_held ? 1 : 0);
+      if (read_values.size() == 1) begin
+        if (int'(status[4:1]) != awaiting || int'(status[4:1]) != depth) begin
+          $display("MISMATCH STATUS live checkpoints %0d, blocks awaiting update %0d, depth %0d", status[4:1], awaiting, depth);
+          fail("live checkpoints");
+        end
+        status_checks++;
+      end
+      traffic_on = 1;
+    end
+    $display("INFO overrides with all checkpoints live %0d of %0d, status checks %0d, longest id span %0d",
+             model.overrides_full, overrides_seen, status_checks, model.max_live_span);
+    require(model.overrides_full >= 200, "fewer than 200 overrides with all checkpoints live");
+    require(int'(model.blocks_count) - blocks_before >= 2000, "predictions stopped flowing");
+    require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
+    cfg_write_reg(REG_CTRL, 32'h7);
+    lat_min = 8;
+    lat_max = 10;
+    wait_cycles(1500);
+  endtask
+
+  task automatic run_unmatched();
+    prog.build_general(prog_rng, 8, 10);
+    prog.build_handler();
+    start_traffic();
+    wait_cycle(2000);
+    update_lag = 1;
+    bogus_pct = 4;
+    wait_cycles(5000);
+    bogus_pct = 0;
+    follow_up_bogus = 0;
+    update_lag = 0;
+    $display("INFO unmatched redirects %0d, with none live %0d, with an update in the same cycle %0d", bogus_sent,
+             bogus_none_live, bogus_with_update);
+    $display("INFO unmatched redirects soon after another with live checkpoints %0d", bogus_follow_ups);
+    require(bogus_with_update >= 5, "fewer than 5 unmatched redirects met an update");
+    require(bogus_follow_ups >= 5, "fewer than 5 unmatched redirects followed another");
+    require(model.restores_oldest >= 20, "fewer than 20 unmatched redirects with live checkpoints");
+    require(model.restores_none >= 10, "fewer than 10 unmatched redirects with none live");
+    // id reuse
+    cfg_write_reg(REG_CTRL, 32'h5);
+    cfg_write_reg(REG_INVAL, 32'h1);
+    lat_min = 10;
+    lat_max = 20;
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(100);
+      hold_until = model.cycle + 120;
+    end
+    $display("INFO longest id span %0d", model.max_live_span);
+    require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
+    cfg_write_reg(REG_CTRL, 32'h7);
+    wait_cycles(1000);
+  endtask
+
+  task automatic run_btb_burst();
+    prog.build_burst(prog_rng);
+    burst_mode = 1;
+    start_traffic();
+    wait_cycle(6000);
+    $display("INFO lookups lost %0d, overrides of lost blocks %0d", model.lookups_lost, lost_overrides);
+    require(model.lookups_lost >= 50, "fewer than 50 lookups lost to target-buffer writes");
+  endtask
+
+  task automatic run_backpressure();
+    prog.build_general(prog_rng, 8, 10);
+    ready_pct = 60;
+    lat_min = 8;
+    lat_max = 30;
+    start_traffic();
+    wait_cycle(10000);
+    freeze_and_read_counters();
+    require(discard_early >= 10, "fewer than 10 old-path messages transferred in r or r+1");
+    require(discard_late >= 10, "fewer than 10 queued old-path messages");
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [2:0] ctrl_steps [6];
+    prog.build_general(prog_rng, 8, 10);
+    ready_pct = 90;
+    lat_min = 8;
+    lat_max = 12;
+    start_traffic();
+    wait_cycles(400);
+    for (int a = 0; a < 16; a++) read_and_check(4'(a));
+    ctrl_steps = '{3'd6, 3'd7, 3'd5, 3'd7, 3'd3, 3'd7};
+    foreach (ctrl_steps[i]) begin
+      cfg_write_reg(REG_CTRL, {29'h1FFFFFFF, ctrl_steps[i]});
+      read_and_check(REG_CTRL);
+      wait_cycles(300);
+    end
+    for (int b = 0; b < 9; b++) begin
+      cfg_write_reg(REG_INVAL, 32'h1 << b);
+      read_and_check(REG_STATUS);
+      wait_cycles(150);
+    end
+    cfg_write_reg(REG_INVAL, 32'hFFFF_FFFF);
+    read_and_check(REG_INVAL);
+    cfg_write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    cfg_write_reg(4'd9, 32'h1234_5678);
+    cfg_write_reg(4'd15, 32'hFFFF_FFFF);
+    for (int i = 0; i < 4; i++) begin
+      ready_pct = 0;
+      wait_cycles(30);
+      ready_at_anchor = 1;
+      cfg_write_reg(REG_BLOCKS, 32'h1000 * i + 32'h5);
+      ready_pct = 90;
+      freeze_and_read_counters();
+    end
+    cfg_write_reg(REG_BLOCKS, 32'hFFFF_FF00);
+    cfg_write_reg(REG_OVERRIDES, 32'd1000);
+    cfg_write_reg(REG_REDIRECTS, 32'hFFFF_FFFE);
+    wait_cycles(600);
+    freeze_and_read_counters();
+    require(model.blocks_count < 32'h1000, "BLOCKS did not wrap");
+    require(model.redirects_count < 32'h1000, "REDIRECTS did not wrap");
+    for (int a = 0; a < 16; a++) read_and_check(4'(a));
+    wait_cycles(300);
+    cfg_read_reg(REG_CTRL, value);
+  endtask
+
+  // Core reset cases: minimum length alone and with the register-port reset,
+  // mid-traffic between edges, an access on every port in cycle 0, and a core
+  // reset in each cycle of a register write.
+  task automatic reset_core_and_boot(int cycles, real phase, bit mid_sweep);
+    core_reset(cycles, phase);
+    if (mid_sweep) begin
+      schedule_boot(0, 46'h2468);
+      schedule_boot(128, prog.entry);
+    end else begin
+      schedule_boot(0, prog.entry);
+    end
+    dummy_update_at_zero = 1;
+    wait_out_of_reset();
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] value;
+    prog.build_general(prog_rng, 8, 10);
+    prog.build_handler();
+    traffic_on = 1;
+    schedule_boot(0, 46'h2468);
+    schedule_boot(128, prog.entry);
+    dummy_update_at_zero = 1;
+    power_on(4, 4);
+    wait_out_of_reset();
+    read_and_check(REG_STATUS);
+    wait_cycle(1500);
+
+    reset_core_and_boot(4, 0.75, 0);
+    read_and_check(REG_STATUS);
+    wait_cycle(900);
+    reset_core_and_boot(9, 0.3, 1);
+    wait_cycle(700);
+    both_resets_min();
+    schedule_boot(0, prog.entry);
+    dummy_update_at_zero = 1;
+    host_zero_write = 0;
+    host_zero_addr = REG_STATUS;
+    host_start_at_cfg_zero = 1;
+    wait_out_of_reset();
+    wait_cycle(700);
+
+    for (int k = 0; k < 24; k++) begin
+      int offset;
+      offset = k < 14 ? k : 14 + (k - 14) * 6;
+      wait_idle();
+      host_is_write = 1;
+      host_addr = k % 3 == 2 ? REG_INVAL : REG_CTRL;
+      host_wdata = k % 3 == 2 ? 32'h1 : (k % 2 == 0 ? 32'h3 : 32'h6);
+      if (k == 23) host_wdata = 32'h1FF;
+      host_done = 0;
+      host_start = 1;
+      wait (host_state == HOST_REQ);
+      wait_cycles(k == 23 ? 120 : offset);
+      reset_core_and_boot(4, 0.75, 0);
+      wait (host_done);
+      wait_idle();
+      cfg_read_reg(REG_CTRL, value);
+      wait_cycles(200);
+    end
+    require(reset_checks >= 28, "reset checks missing");
+  endtask
+
+  task automatic run_reset_cfg();
+    bit [31:0] value;
+    prog.build_general(prog_rng, 8, 10);
+    start_traffic();
+    wait_cycle(600);
+    cfg_reset(4, 3.0);
+    host_zero_write = 0;
+    host_zero_addr = REG_REDIRECTS;
+    host_start_at_cfg_zero = 1;
+    wait (!host_start_at_cfg_zero && host_done);
+    wait_cycles(200);
+    cfg_reset(11, 7.0);
+    wait_cycles(200);
+    both_resets_min();
+    schedule_boot(0, prog.entry);
+    host_zero_write = 1;
+    host_zero_addr = REG_CTRL;
+    host_zero_wdata = 32'h6;
+    host_start_at_cfg_zero = 1;
+    wait_out_of_reset();
+    wait (!host_start_at_cfg_zero && host_done);
+    wait_cycles(400);
+
+    for (int k = 0; k < 66; k++) begin
+      real since;
+      int offset;
+      offset = k / 2 < 20 ? k / 2 + 1 : 24 + (k / 2 - 20) * 5;
+      wait_idle();
+      host_is_write = k % 2 == 0;
+      host_addr = k % 6 == 4 ? REG_INVAL : (host_is_write ? REG_CTRL : REG_BLOCKS);
+      host_wdata = host_addr == REG_INVAL ? 32'h100 : (k % 4 == 0 ? 32'h3 : 32'h7);
+      host_done = 0;
+      host_start = 1;
+      wait (host_state == HOST_REQ);
+      wait_cycles(offset);
+      #(0.4 * period_ns);
+      since = $realtime - last_cfg_rise;
+      if (since < 0.3 || (since > 4.7 && since < 5.3) || since > 9.7) #(0.6);
+      rst_cfg_n = 1'b0;
+      on_cfg_reset();
+      check_handshakes_low(0, 1);
+      repeat (4) @(posedge clk_cfg);
+      #(2.5);
+      rst_cfg_n = 1'b1;
+      host_zero_write = 0;
+      host_zero_addr = REG_CTRL;
+      host_start_at_cfg_zero = 1;
+      wait (!host_start_at_cfg_zero && host_done);
+      wait_idle();
+      cfg_read_reg(REG_CTRL, value);
+      wait_cycles(40);
+    end
+    require(cfg_resets >= 68, "register-port resets missing");
+  endtask
+
+endmodule
