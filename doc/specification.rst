@@ -142,14 +142,15 @@ restart flag, and the folded path ``lp_C`` (8 bits). In a step:
    next pc ``p_N``, C's exit slot, type and conditional slots, and ``d_N``.
    If not, ``p_N = seq(p_C)``, the slot is 7, type 0, slots 0, the taken bit
    of the message is 0 and ``d_N = 0``.
-3. ``lp_N = rotl1(lp_C) ^ p_N[7:0]`` and the next index is
+3. ``lp_N = (lp_C << 2) ^ p_N[7:0]``, kept to 8 bits, so the path covers
+   the last four blocks. The next index is
    ``lp_N ^ p_C[15:8]``. Bit 7 is the bank and bits 6:0 the row.
 
 The message of C carries the selected candidate's fields, with taken equal
 to the direction used when the candidate is valid.
 
 A restart to target ``p_T`` after block B (the restored block, see
-"Checkpoints") forms ``lp_T = rotl1(lp_B) ^ p_T[7:0]`` and the index
+"Checkpoints") forms ``lp_T = (lp_B << 2) ^ p_T[7:0]`` and the index
 ``lp_T ^ p_B[15:8]``, sets the restart flag and makes T current. After reset
 ``p``, ``lp`` and the history are 0, and level 0 has no current block until
 the first redirect.
@@ -303,8 +304,9 @@ tag. In ``t+2``:
   carries the entry's conditional slots, a miss carries none.
 
 In ``t+3`` the main prediction is compared with level 0's. An override is
-produced when ``OVERRIDE_EN`` is set and the taken bits differ, or both are
-taken and the next pcs differ.
+produced when ``OVERRIDE_EN`` is set and the taken bits or the next pcs
+differ. A not-taken level-0 candidate from an aliased entry can name a wrong
+next pc, and the main predictor's fall-through corrects it.
 
 Return stack
 ------------

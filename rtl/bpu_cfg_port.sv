@@ -2,6 +2,7 @@
 module bpu_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_n,       // falls with the reset pin, for the handshake
 
   // PORTS
   input  logic        cfg_req,
@@ -63,6 +64,6 @@ module bpu_cfg_port (
     end
   end
 
-  assign cfg_ack = ack_q && rst_n;
+  assign cfg_ack = ack_q && gate_n;
 
 endmodule

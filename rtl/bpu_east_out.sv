@@ -4,6 +4,7 @@ module bpu_east_out
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_n,       // falls with the reset pin, for the handshake
 
   input  logic         l0_push,
   input  pred_t        l0_msg,
@@ -60,7 +61,7 @@ module bpu_east_out
     end
   end
 
-  assign pred_valid = head_valid && rst_n;
+  assign pred_valid = head_valid && gate_n;
   assign pred_data = entry[0];
   assign xfer_block = pop && !entry[0].override;
   assign xfer_override = pop && entry[0].override;

@@ -270,7 +270,7 @@ module bpu_main
     m_lost <= btb_lost;
   end
 
-  assign differs = (m_taken != s3_msg.taken) || (m_taken && (m_next != s3_msg.next_pc));
+  assign differs = (m_taken != s3_msg.taken) || (m_next != s3_msg.next_pc);
   assign ovr_push = s3_valid && !restart && override_en && differs;
 
   always_comb begin

@@ -4,6 +4,7 @@ module bpu_update
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_n,       // falls with the reset pin, for the handshake
   input  logic                  scan_mode,
 
   // UPDATE PORT
@@ -104,7 +105,7 @@ module bpu_update
     end
   end
 
-  assign upd_ready = ready_q && rst_n;
+  assign upd_ready = ready_q && gate_n;
   assign run_en = ready_q && ready_d;
   assign busy = quiet_q || sweep_q;
   assign sweep = sweep_q;

@@ -47,6 +47,25 @@ module conwy_bpu
     .rst_n    (cfg_rst_n)
   );
 
+  // The handshake outputs get synchronizers of their own, so that their
+  // reset gate is not at the end of the synchronous reset's buffer tree.
+  logic core_gate_n;
+  logic cfg_gate_n;
+
+  bpu_reset_sync u_rst_core_gate (
+    .clk      (clk_core),
+    .rst_pin_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n    (core_gate_n)
+  );
+
+  bpu_reset_sync u_rst_cfg_gate (
+    .clk      (clk_cfg),
+    .rst_pin_n(rst_cfg_n),
+    .scan_mode(scan_mode),
+    .rst_n    (cfg_gate_n)
+  );
+
   // NETS
   logic upd_valid_q;
   upd_t upd_q;
@@ -568,6 +587,7 @@ module conwy_bpu
   bpu_update u_update (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .gate_n          (core_gate_n),
     .scan_mode       (scan_mode),
     .upd_valid_q     (upd_valid_q),
     .upd_q           (upd_q),
@@ -612,6 +632,7 @@ module conwy_bpu
   bpu_east_out u_east (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .gate_n       (core_gate_n),
     .l0_push      (step),
     .l0_msg       (l0_msg),
     .ovr_push     (ovr_push),
@@ -628,6 +649,7 @@ module conwy_bpu
   bpu_cfg_port u_cfg_port (
     .clk       (clk_cfg),
     .rst_n     (cfg_rst_n),
+    .gate_n    (cfg_gate_n),
     .cfg_req   (cfg_req),
     .cfg_write (cfg_write),
     .cfg_addr  (cfg_addr),
