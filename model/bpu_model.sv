@@ -29,6 +29,7 @@ package bpu_model_pkg;
     bit lookup_lost;
     int seq;
     int alloc_mark;
+    int step_cycle;
   } model_ckpt_t;
 
   // BLOCK IN THE MAIN PREDICTOR
@@ -60,6 +61,7 @@ package bpu_model_pkg;
     bit [7:0] l0_index;
     bit l0_taken;
     bit [63:0] l0_cand;
+    bit [45:0] l0_writer;
   } model_train_t;
 
   typedef struct packed {
@@ -82,6 +84,15 @@ package bpu_model_pkg;
     bit cancelled;
     bit overridden;
     bit [3:0] id;
+    bit l0_valid;                      // level 0 selected a valid candidate
+    bit l0_own;                        // and this block pc wrote it
+    bit [7:0] l0_index;
+    bit main_done;
+    bit btb_hit;
+    bit [2:0] btb_slot;
+    bit [1:0] btb_kind;
+    pred_t level0;
+    pred_t main;
   } model_block_t;
 
   function automatic bit [45:0] next_window(bit [45:0] pc);
@@ -139,6 +150,7 @@ package bpu_model_pkg;
 
     // TABLES
     bit [63:0] l0 [256][2];
+    bit [45:0] l0_writer [256][2];     // statistics only
     bit [1:0] bim [4096];
     bit [15:0] tage [6][1024];
     bit [63:0] btb [2][256];
@@ -223,6 +235,17 @@ package bpu_model_pkg;
     int error_count;
     string last_error;
 
+    // CYCLE ACCOUNT OVER A WINDOW
+    int account_from;
+    int account_to;
+    int cancel_cause;                  // 1 override, 2 redirect
+    int account_steps;
+    int account_restart;
+    int account_ckpt_full;
+    int account_queue_full;
+    int account_idle;
+    int account_cancelled [3];
+
     function new(int depth_value);
       depth = depth_value;
       next_seq = 1;
@@ -238,9 +261,22 @@ package bpu_model_pkg;
       overrides_full = 0;
       redirect_update_full = 0;
       error_count = 0;
+      account_from = -1;
+      account_to = -1;
+      cancel_cause = 0;
+      account_steps = 0;
+      account_restart = 0;
+      account_ckpt_full = 0;
+      account_queue_full = 0;
+      account_idle = 0;
+      account_cancelled = '{0, 0, 0};
       writes_done = 0;
       last_error = "";
       reset_assert();
+    endfunction
+
+    function bit in_account(int x);
+      return x >= account_from && x < account_to;
     endfunction
 
     function void model_error(string text);
@@ -259,6 +295,7 @@ package bpu_model_pkg;
       redirects_count = 0;
       epoch = 0;
       foreach (l0[i, j]) l0[i][j] = '0;
+      foreach (l0_writer[i, j]) l0_writer[i][j] = '0;
       foreach (bim[i]) bim[i] = '0;
       foreach (tage[i, j]) tage[i][j] = '0;
       foreach (btb[i, j]) btb[i][j] = '0;
@@ -423,6 +460,7 @@ package bpu_model_pkg;
         span = alloc_total - ck[k].alloc_mark - 1;
         if (span > max_live_span) max_live_span = span;
         if (cancel && blocks.exists(ck[k].seq)) blocks[ck[k].seq].cancelled = 1;
+        if (cancel && in_account(ck[k].step_cycle)) account_cancelled[cancel_cause]++;
       end
       ck[k].live = 0;
       if (cancel) ck[k].cancelled = 1;
@@ -435,7 +473,7 @@ package bpu_model_pkg;
 
     function void restart_level0(bit [45:0] after_pc, bit [7:0] after_lp, bit [45:0] target);
       bit [7:0] lp;
-      lp = {after_lp[6:0], after_lp[7]} ^ target[7:0];
+      lp = {after_lp[5:0], 2'b00} ^ target[7:0];
       cur_lp = lp;
       cur_index = lp ^ after_pc[15:8];
       cur_pc = target;
@@ -601,6 +639,13 @@ package bpu_model_pkg;
         m.cond_slots = 8'd0;
       end
       flight[fi].main = m;
+      if (blocks.exists(f.seq)) begin
+        blocks[f.seq].main_done = 1;
+        blocks[f.seq].main = m;
+        blocks[f.seq].btb_hit = btb_hit;
+        blocks[f.seq].btb_slot = entry[42:40];
+        blocks[f.seq].btb_kind = entry[44:43];
+      end
 
       k = f.slot;
       ck[k].ras_ptr = ras_ptr;
@@ -700,6 +745,7 @@ package bpu_model_pkg;
       end
       ck[k].seq = next_seq;
       ck[k].alloc_mark = alloc_total;
+      ck[k].step_cycle = x;
 
       // message
       m = '0;
@@ -729,7 +775,7 @@ package bpu_model_pkg;
       alloc_total++;
 
       // successor
-      new_lp = {cur_lp[6:0], cur_lp[7]} ^ next_pc[7:0];
+      new_lp = {cur_lp[5:0], 2'b00} ^ next_pc[7:0];
       cur_index = new_lp ^ cur_pc[15:8];
       cur_lp = new_lp;
       cur_pc = next_pc;
@@ -742,6 +788,10 @@ package bpu_model_pkg;
       info.last_transfer = -1;
       info.first_transfer = -1;
       info.id = m.ckpt_id;
+      info.l0_valid = cand.valid;
+      info.l0_own = cand.valid && l0_writer[ck[k].l0_index][dir] == ck[k].pc;
+      info.l0_index = ck[k].l0_index;
+      info.level0 = m;
       blocks[next_seq] = info;
       result.msg = m;
       result.seq = next_seq;
@@ -815,6 +865,7 @@ package bpu_model_pkg;
           tw.l0_write = 1;
           tw.l0_index = pending_index;
           tw.l0_taken = pending.taken;
+          tw.l0_writer = pending.block_pc;
           tw.l0_cand = {2'b00, pending.taken, 1'b1, pending.nt_slots, d_next, pending.kind, pending.exit_slot, pending.next_pc};
         end
         pending_valid = upd2_matched;
@@ -836,13 +887,17 @@ package bpu_model_pkg;
       if (train.bim_write) bim[train.bim_index] = train.bim_value;
       if (train.l0_write) begin
         l0[train.l0_index][train.l0_taken] = train.l0_cand;
+        l0_writer[train.l0_index][train.l0_taken] = train.l0_writer;
         l0[train.l0_index][!train.l0_taken][61] = train.l0_taken;
       end
       train_valid = 0;
     endfunction
 
     function void sweep(bit [8:0] mask);
-      if (mask[0]) foreach (l0[i, j]) l0[i][j] = '0;
+      if (mask[0]) begin
+        foreach (l0[i, j]) l0[i][j] = '0;
+        foreach (l0_writer[i, j]) l0_writer[i][j] = '0;
+      end
       if (mask[1]) foreach (bim[i]) bim[i] = '0;
       for (int t = 0; t < 6; t++) if (mask[2 + t]) for (int i = 0; i < 1024; i++) tage[t][i] = '0;
       if (mask[8]) foreach (btb[i, j]) btb[i][j] = '0;
@@ -925,11 +980,14 @@ package bpu_model_pkg;
       end
       if (redirect_restart) begin
         for (int i = 0; i < depth; i++) if (ck[i].live && ck[i].id == rr.ckpt_id) restored_slot = i;
+        cancel_cause = 2;
         restore_redirect(rr);
       end else if (override_restart) begin
+        cancel_cause = 1;
         restore_matched(override_slot, override_msg.taken, override_msg.exit_slot, override_msg.kind,
                         override_msg.next_pc);
       end
+      cancel_cause = 0;
 
       // main predictor, t+3 then t+2
       for (int i = 0; i < flight.size(); i++) begin
@@ -938,7 +996,7 @@ package bpu_model_pkg;
           pred_t l;
           m = flight[i].main;
           l = flight[i].level0;
-          if (ctrl[0] && (m.taken != l.taken || (m.taken && m.next_pc != l.next_pc))) begin
+          if (ctrl[0] && (m.taken != l.taken || m.next_pc != l.next_pc)) begin
             m.epoch = epoch;
             produced.msg = m;
             produced.seq = flight[i].seq;
@@ -980,6 +1038,13 @@ package bpu_model_pkg;
           produced = stepped_msg;
           produced_valid = 1;
         end
+      end
+      if (in_account(x)) begin
+        if (stepped) account_steps++;
+        else if (restart) account_restart++;
+        else if (live_start >= depth) account_ckpt_full++;
+        else if (queue_start > QUEUE_STEP_LIMIT) account_queue_full++;
+        else account_idle++;
       end
 
       // target-buffer write buffer: a lookup wins unless two writes wait

@@ -559,6 +559,25 @@ module conwy_bpu_tb;
   int reset_checks = 0;
   int mispredicts_by_kind [5];
 
+  // workload breakdown, blocks delivered in the window
+  int good_plain = 0;
+  int good_l0_miss = 0;
+  int good_l0_alias = 0;
+  int good_l0_stale = 0;
+  int bad_override = 0;
+  int bad_cold = 0;
+  int bad_direction = 0;
+  int bad_btb_miss = 0;
+  int bad_other_exit = 0;
+  int bad_return = 0;
+  int bad_target = 0;
+  int bad_rest = 0;
+  int bad_overridden = 0;
+  bit exits_seen [longint];
+  bit block_pcs [longint];
+  bit taken_pcs [longint];
+  bit l0_indices [int];
+
   // REPORTING
   function automatic void fail(string text);
     if (failed) return;
@@ -827,16 +846,64 @@ module conwy_bpu_tb;
     return oldest < 0 || oldest <= x - 5;
   endfunction
 
+  function automatic bit same_exit(pred_t p, outcome_t o);
+    return p.taken == o.taken && p.next_pc == o.next_pc && (!o.taken || p.exit_slot == o.exit_slot);
+  endfunction
+
+  // Why a delivered block was overridden or redirected, from both of its predictions.
+  function automatic void account_block(ftq_entry_t e, outcome_t o, bit mispredicted, bit counted);
+    model_block_t b;
+    bit l0_right;
+    bit main_right;
+    longint exit_pc;
+    bit cold;
+    exit_pc = longint'(pc_at(longint'(e.msg.block_pc[45:3]), int'(o.exit_slot)));
+    cold = o.taken && !exits_seen.exists(exit_pc);
+    if (o.taken) exits_seen[exit_pc] = 1;
+    if (!counted) return;
+    if (!model.blocks.exists(e.seq)) begin
+      fail("a delivered block has no record in the model");
+      return;
+    end
+    b = model.blocks[e.seq];
+    if (!b.main_done) fail("a delivered block never reached the main predictor");
+    block_pcs[longint'(e.msg.block_pc)] = 1;
+    if (o.taken) taken_pcs[longint'(e.msg.block_pc)] = 1;
+    l0_indices[int'(b.l0_index)] = 1;
+    l0_right = same_exit(b.level0, o);
+    main_right = same_exit(b.main, o);
+    if (!mispredicted) begin
+      if (!b.overridden) good_plain++;
+      else if (!b.l0_valid) good_l0_miss++;
+      else if (!b.l0_own) good_l0_alias++;
+      else good_l0_stale++;
+      return;
+    end
+    if (b.overridden) bad_overridden++;
+    if (b.overridden && l0_right) bad_override++;
+    if (cold) bad_cold++;
+    else if (main_right) bad_rest++;
+    else if (o.taken && !b.btb_hit) bad_btb_miss++;
+    else if (o.taken && (b.btb_slot != o.exit_slot || b.btb_kind != o.kind)) bad_other_exit++;
+    else if (b.btb_kind == TYPE_COND && b.main.taken != o.taken) bad_direction++;
+    else if (o.taken && o.kind == TYPE_RET) bad_return++;
+    else if (o.taken) bad_target++;
+    else bad_rest++;
+  endfunction
+
   function automatic void resolve_head(int x);
     ftq_entry_t e;
     outcome_t o;
     upd_t u;
     bit mispredicted;
+    bit counted;
     e = ftq[0];
     if (model.blocks.exists(e.seq) && model.blocks[e.seq].cancelled)
       fail($sformatf("block %h of a cancelled path reached execution", e.msg.block_pc));
     if (e.msg.block_pc != exec_pc)
       fail($sformatf("delivered block %h is off the program path, expected %h", e.msg.block_pc, exec_pc));
+    counted = e.last >= window_start && e.last < window_end;
+    if (counted) window_blocks++;
     u = '0;
     u.block_pc = e.msg.block_pc;
     u.ckpt_id = e.msg.ckpt_id;
@@ -867,6 +934,7 @@ module conwy_bpu_tb;
     blocks_executed++;
     exec_pc = o.next_pc;
     mispredicted = e.msg.taken != o.taken || e.msg.next_pc != o.next_pc || (o.taken && e.msg.exit_slot != o.exit_slot);
+    account_block(e, o, mispredicted, counted);
     u.next_pc = o.next_pc;
     u.exit_slot = o.exit_slot;
     u.taken = o.taken;
@@ -986,7 +1054,6 @@ module conwy_bpu_tb;
         if (x - last_redirect > redirect_latency_max) redirect_latency_max = x - last_redirect;
         redirect_latency_count++;
       end
-      if (x >= window_start && x < window_end) window_blocks++;
       e = '0;
       e.seq = seq;
       e.msg = m;
@@ -1262,6 +1329,25 @@ module conwy_bpu_tb;
              discard_early, discard_late, reads_checked, writes_checked, core_resets, cfg_resets);
   endfunction
 
+  function automatic void print_breakdown();
+    int per_set [256];
+    int crowded;
+    crowded = 0;
+    foreach (per_set[i]) per_set[i] = 0;
+    foreach (taken_pcs[pc]) per_set[int'(pc & 255)]++;
+    foreach (per_set[i]) if (per_set[i] > 2) crowded += per_set[i];
+    $display("INFO program: %0d static branches, %0d block pcs and %0d level-0 indices in the window, %0d blocks that leave taken in target-buffer sets of more than two",
+             prog.branches.num(), block_pcs.num(), l0_indices.num(), crowded);
+    $display("INFO cycles: steps %0d (cancelled by override %0d, by redirect %0d), restart %0d, checkpoints full %0d, queue full %0d, idle %0d",
+             model.account_steps, model.account_cancelled[1], model.account_cancelled[2], model.account_restart,
+             model.account_ckpt_full, model.account_queue_full, model.account_idle);
+    $display("INFO delivered right: %0d as predicted, %0d after an override of a level-0 miss, %0d of an aliased entry, %0d of a stale entry",
+             good_plain, good_l0_miss, good_l0_alias, good_l0_stale);
+    $display("INFO redirected: cold %0d, direction %0d, target-buffer miss %0d, another exit in the entry %0d, return %0d, target %0d, other %0d",
+             bad_cold, bad_direction, bad_btb_miss, bad_other_exit, bad_return, bad_target, bad_rest);
+    $display("INFO redirected after an override %0d, of which level 0 had been right %0d", bad_overridden, bad_override);
+  endfunction
+
   function automatic void require(bit condition, string text);
     if (!condition) fail({"coverage: ", text});
   endfunction
@@ -1315,18 +1401,27 @@ module conwy_bpu_tb;
     wait_cycle(SWEEP_CYCLES + 8);
   endtask
 
+  // Stated workload: the learnable program, every update and redirect 12 cycles after the block's
+  // last transfer, and a window that opens once the tables have settled (by cycle 10000 the figure
+  // changes by less than 1%). A block counts when its last message was transferred in the window
+  // and it was executed, so blocks cancelled by an override or a redirect never count.
   task automatic run_workload();
     prog.learnable = 1;
     prog.build_general(prog_rng, 8, 10);
+    lat_min = 12;
+    lat_max = 12;
     start_traffic();
-    window_start = 2000;
+    window_start = 10000;
     window_end = 30000;
+    model.account_from = window_start;
+    model.account_to = window_end;
     wait_cycle(window_end);
     freeze_and_read_counters();
     $display("INFO window cycles %0d to %0d, blocks %0d, overrides measured %0d, redirects measured %0d", window_start,
              window_end, window_blocks, override_latency_count, redirect_latency_count);
     require(override_latency_count >= 50, "fewer than 50 overrides measured");
     require(redirect_latency_count >= 50, "fewer than 50 redirects measured");
+    print_breakdown();
     $display("FIGURE blocks_per_kcycle %0d", (window_blocks * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
     $display("FIGURE override_latency_max %0d", override_latency_max);
     $display("FIGURE redirect_latency_max %0d", redirect_latency_max);
