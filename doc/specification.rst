@@ -133,7 +133,9 @@ macros are read in every cycle but sweep cycles.
    * - 63:62
      - unused, written 0
 
-The loop keeps the current block's pc ``p_C``, its direction ``d_C``, a
+Most blocks start at slot 0, so an 8-bit index is taken from the window
+bits with the slot folded in, ``w(p) = p[10:3] ^ {5'b0, p[2:0]}``. The loop
+keeps the current block's pc ``p_C``, its direction ``d_C``, a
 restart flag, and the folded path ``lp_C`` (8 bits). In a step:
 
 1. The entry read this cycle describes C. The direction used is ``d_C``, or
@@ -142,16 +144,16 @@ restart flag, and the folded path ``lp_C`` (8 bits). In a step:
    next pc ``p_N``, C's exit slot, type and conditional slots, and ``d_N``.
    If not, ``p_N = seq(p_C)``, the slot is 7, type 0, slots 0, the taken bit
    of the message is 0 and ``d_N = 0``.
-3. ``lp_N = (lp_C << 2) ^ p_N[7:0]``, kept to 8 bits, so the path covers
+3. ``lp_N = (lp_C << 2) ^ w(p_N)``, kept to 8 bits, so the path covers
    the last four blocks. The next index is
-   ``lp_N ^ p_C[15:8]``. Bit 7 is the bank and bits 6:0 the row.
+   ``lp_N ^ p_C[18:11]``. Bit 7 is the bank and bits 6:0 the row.
 
 The message of C carries the selected candidate's fields, with taken equal
 to the direction used when the candidate is valid.
 
 A restart to target ``p_T`` after block B (the restored block, see
-"Checkpoints") forms ``lp_T = (lp_B << 2) ^ p_T[7:0]`` and the index
-``lp_T ^ p_B[15:8]``, sets the restart flag and makes T current. After reset
+"Checkpoints") forms ``lp_T = (lp_B << 2) ^ w(p_T)`` and the index
+``lp_T ^ p_B[18:11]``, sets the restart flag and makes T current. After reset
 ``p``, ``lp`` and the history are 0, and level 0 has no current block until
 the first redirect.
 
@@ -271,7 +273,7 @@ Tables
    * - target buffer
      - ``u_btb`` 2, ``fakeram_256x64``, one way each
      - valid [63], tag [62:53], conditional slots [52:45], type [44:43], exit slot [42:40], target ``p[39:0]`` [39:0]
-     - set ``p[7:0]``, tag ``p[17:8]``
+     - set ``w(p)``, tag ``p[20:11]``
 
 A target is ``{p_C[45:40], target[39:0]}``, so a branch to another 2^42-byte
 region is mispredicted. Sweeps write 0 to every row: the 128-row macros in the first 128 cycles of

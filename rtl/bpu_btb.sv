@@ -87,7 +87,7 @@ module bpu_btb
   always_ff @(posedge gclk0) begin
     if (train_wr && (buffered == 2'd0 || (buffered == 2'd1 && drain))) begin
       way0_q <= new_way;
-      set0_q <= train_pc[7:0];
+      set0_q <= window_fold(train_pc);
       entry0_q <= train_entry[62:0];
     end else begin
       way0_q <= way1_q;
@@ -98,7 +98,7 @@ module bpu_btb
 
   always_ff @(posedge gclk1) begin
     way1_q <= new_way;
-    set1_q <= train_pc[7:0];
+    set1_q <= window_fold(train_pc);
     entry1_q <= train_entry[62:0];
   end
 
@@ -115,7 +115,7 @@ module bpu_btb
       .clk  (clk),
       .ce   (write_here || lookup),
       .we   (write_here),
-      .addr (sweep_wr ? sweep_set : (drain ? set0_q : pc[7:0])),
+      .addr (sweep_wr ? sweep_set : (drain ? set0_q : window_fold(pc))),
       .wdata(sweep_wr ? 64'd0 : {1'b1, entry0_q}),
       .rdata(rdata[w])
     );
@@ -134,8 +134,8 @@ module bpu_btb
 
   assign way0 = btb_entry_t'(rdata[0]);
   assign way1 = btb_entry_t'(rdata[1]);
-  assign hit0 = looked_q && way0.valid && (way0.tag == look_pc[17:8]);
-  assign hit1 = looked_q && way1.valid && (way1.tag == look_pc[17:8]);
+  assign hit0 = looked_q && way0.valid && (way0.tag == look_pc[20:11]);
+  assign hit1 = looked_q && way1.valid && (way1.tag == look_pc[20:11]);
 
   always_ff @(posedge clk) begin
     hit <= hit0 || hit1;

@@ -278,7 +278,7 @@ module bpu_ckpt
   end
 
   assign restart_lp = sel_lp;
-  assign restart_pc = sel_pc[15:8];
+  assign restart_pc = sel_pc[18:11];
   assign restore_block_pc = sel_pc;
 
   // FREED BY THE RESTORE

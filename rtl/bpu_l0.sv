@@ -79,14 +79,14 @@ module bpu_l0
 
   // Index terms that need no macro data are formed from registers.
   assign seq_pc = {pc_q[45:3] + 43'd1, 3'b000};
-  assign idx_base = {lp_q[5:0], 2'b00} ^ pc_q[15:8];
-  assign idx_seq = idx_base ^ seq_pc[7:0];
-  assign idx_cand0 = cand0.valid ? (idx_base ^ cand0.next_pc[7:0]) : idx_seq;
-  assign idx_cand1 = cand1.valid ? (idx_base ^ cand1.next_pc[7:0]) : idx_seq;
+  assign idx_base = {lp_q[5:0], 2'b00} ^ pc_q[18:11];
+  assign idx_seq = idx_base ^ window_fold(seq_pc);
+  assign idx_cand0 = cand0.valid ? (idx_base ^ window_fold(cand0.next_pc)) : idx_seq;
+  assign idx_cand1 = cand1.valid ? (idx_base ^ window_fold(cand1.next_pc)) : idx_seq;
   assign idx_next = dir ? idx_cand1 : idx_cand0;
 
   assign pc_next = chosen.valid ? chosen.next_pc : seq_pc;
-  assign lp_next = {lp_q[5:0], 2'b00} ^ pc_next[7:0];
+  assign lp_next = {lp_q[5:0], 2'b00} ^ window_fold(pc_next);
   assign dir_next = chosen.valid && chosen.next_dir;
   assign taken = chosen.valid && dir;
   assign exit_slot = chosen.valid ? chosen.exit_slot : 3'd7;
@@ -96,8 +96,8 @@ module bpu_l0
 
   // RESTART INDEX
   assign base_lp = restart_from_ckpt ? restart_lp : lp_q;
-  assign base_pc = restart_from_ckpt ? restart_pc : pc_q[15:8];
-  assign lp_restart = {base_lp[5:0], 2'b00} ^ restart_target[7:0];
+  assign base_pc = restart_from_ckpt ? restart_pc : pc_q[18:11];
+  assign lp_restart = {base_lp[5:0], 2'b00} ^ window_fold(restart_target);
   assign idx_restart = lp_restart ^ base_pc;
 
   always_comb begin

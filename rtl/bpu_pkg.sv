@@ -84,6 +84,13 @@ package bpu_pkg;
     logic [39:0] target;
   } btb_entry_t;
 
+  // PC FOLDS
+  // Blocks mostly start at slot 0, so the window bits carry the address and the
+  // slot is folded into the low bits.
+  function automatic logic [7:0] window_fold(input logic [PC_W-1:0] pc);
+    window_fold = pc[10:3] ^ {5'b00000, pc[2:0]};
+  endfunction
+
   // TAGGED HISTORY LENGTHS
   localparam int TAGE_TABLES = 6;
   localparam int IDX_FOLD_W = 10;
