@@ -99,6 +99,11 @@ package bpu_model_pkg;
     return {pc[45:3] + 43'd1, 3'b000};
   endfunction
 
+  // level-0 path term and target-buffer set
+  function automatic bit [7:0] folded_window(bit [45:0] pc);
+    return pc[10:3] ^ {5'd0, pc[2:0]};
+  endfunction
+
   function automatic bit [9:0] table_index(bit [45:0] pc, bit [9:0] fold);
     return pc[9:0] ^ pc[19:10] ^ fold;
   endfunction
@@ -473,9 +478,9 @@ package bpu_model_pkg;
 
     function void restart_level0(bit [45:0] after_pc, bit [7:0] after_lp, bit [45:0] target);
       bit [7:0] lp;
-      lp = {after_lp[5:0], 2'b00} ^ target[7:0];
+      lp = {after_lp[5:0], 2'b00} ^ folded_window(target);
       cur_lp = lp;
-      cur_index = lp ^ after_pc[15:8];
+      cur_index = lp ^ after_pc[18:11];
       cur_pc = target;
       cur_dir = 0;
       has_current = 1;
@@ -585,10 +590,10 @@ package bpu_model_pkg;
       btb_way = 0;
       entry = '0;
       if (!f.lost) begin
-        if (f.btb_entry[0][63] && f.btb_entry[0][62:53] == f.pc[17:8]) begin
+        if (f.btb_entry[0][63] && f.btb_entry[0][62:53] == f.pc[20:11]) begin
           btb_hit = 1;
           entry = f.btb_entry[0];
-        end else if (f.btb_entry[1][63] && f.btb_entry[1][62:53] == f.pc[17:8]) begin
+        end else if (f.btb_entry[1][63] && f.btb_entry[1][62:53] == f.pc[20:11]) begin
           btb_hit = 1;
           btb_way = 1;
           entry = f.btb_entry[1];
@@ -721,8 +726,8 @@ package bpu_model_pkg;
       f.lost = btb_buffer.size() == 2;
       if (f.lost) lookups_lost++;
       else begin
-        f.btb_entry[0] = btb[0][cur_pc[7:0]];
-        f.btb_entry[1] = btb[1][cur_pc[7:0]];
+        f.btb_entry[0] = btb[0][folded_window(cur_pc)];
+        f.btb_entry[1] = btb[1][folded_window(cur_pc)];
       end
 
       // checkpoint
@@ -775,8 +780,8 @@ package bpu_model_pkg;
       alloc_total++;
 
       // successor
-      new_lp = {cur_lp[5:0], 2'b00} ^ next_pc[7:0];
-      cur_index = new_lp ^ cur_pc[15:8];
+      new_lp = {cur_lp[5:0], 2'b00} ^ folded_window(next_pc);
+      cur_index = new_lp ^ cur_pc[18:11];
       cur_lp = new_lp;
       cur_pc = next_pc;
       cur_dir = next_dir;
@@ -850,10 +855,10 @@ package bpu_model_pkg;
         end
         if (upd2.mispredicted && upd2.exit_valid && upd2.taken) begin
           model_btb_write_t bw;
-          bw.set = pc[7:0];
+          bw.set = folded_window(pc);
           bw.way = c.btb_hit ? c.btb_way : btb_repl;
           if (!c.btb_hit) btb_repl = !btb_repl;
-          bw.entry = {1'b1, pc[17:8], upd2.nt_slots, upd2.kind, upd2.exit_slot, upd2.next_pc[39:0]};
+          bw.entry = {1'b1, pc[20:11], upd2.nt_slots, upd2.kind, upd2.exit_slot, upd2.next_pc[39:0]};
           btb_buffer.push_back(bw);
           if (btb_buffer.size() > 2) model_error("target-buffer write buffer overflow");
         end

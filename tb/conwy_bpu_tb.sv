@@ -3,6 +3,7 @@
 
 package bpu_tb_pkg;
   import bpu_pkg::*;
+  import bpu_model_pkg::folded_window;
 
   class tb_random;
     bit [63:0] state;
@@ -192,7 +193,21 @@ package bpu_tb_pkg;
       return o;
     endfunction
 
-    bit learnable = 0;                     // no random or long-period conditionals
+    bit learnable = 0;                     // deterministic conditionals only
+
+    // Loops of the learnable program are short (2 to 6 trips) or long (16 to 64), about half each.
+    function int loop_trips(tb_random g, int short_span);
+      int long_loop;
+      int trips;
+      if (!learnable) begin
+        trips = 2 + g.below(short_span);
+        return trips;
+      end
+      long_loop = g.below(2);
+      if (long_loop != 0) trips = 16 + g.below(49);
+      else trips = 2 + g.below(5);
+      return trips;
+    endfunction
 
     function int pick_pattern(tb_random g, output int param);
       int c;
@@ -265,8 +280,8 @@ package bpu_tb_pkg;
           end else if (c < 8 && w > 0) begin
             a = g.below(4);
             b = g.below(w);
-            d = g.below(4);
-            add(pc_at(window, 4 + a), BR_COND, pc_at(fbase[i] + longint'(b), 0), PAT_LOOP, 2 + d);
+            d = loop_trips(g, 4);
+            add(pc_at(window, 4 + a), BR_COND, pc_at(fbase[i] + longint'(b), 0), PAT_LOOP, d);
           end
           if (g.chance(30)) begin
             pattern = pick_pattern(g, param);
@@ -296,8 +311,8 @@ package bpu_tb_pkg;
           if (w > 1 && g.chance(50)) begin
             a = g.below(2);
             b = g.below(w);
-            d = g.below(3);
-            add(pc_at(window, 5 + a), BR_COND, pc_at(main_window + longint'(b), 0), PAT_LOOP, 2 + d);
+            d = loop_trips(g, 3);
+            add(pc_at(window, 5 + a), BR_COND, pc_at(main_window + longint'(b), 0), PAT_LOOP, d);
           end else begin
             pattern = pick_pattern(g, param);
             a = g.below(2);
@@ -325,9 +340,22 @@ package bpu_tb_pkg;
 
     // f's conditional usually falls into a return. When it is taken but predicted not taken,
     // the wrong path returns to the caller and calls g before the redirect arrives.
-    function bit low_bits_used(longint window);
-      foreach (branches[key]) if (((key >> 3) & 31) == (window & 31)) return 1;
+    // Target-buffer sets of the blocks that the program can start: windows with a branch, targets and return points.
+    function bit set_used(bit [7:0] set);
+      foreach (branches[key]) begin
+        bit [45:0] pc;
+        int kind;
+        pc = 46'(key);
+        kind = int'(branches[key].kind);
+        if (folded_window({pc[45:3], 3'b000}) == set) return 1;
+        if ((kind == BR_COND || kind == BR_JUMP || kind == BR_CALL) && folded_window(branches[key].target) == set) return 1;
+        if (kind == BR_CALL && folded_window(pc + 46'd1) == set) return 1;
+      end
       return 0;
+    endfunction
+
+    function bit [7:0] window_set(longint window);
+      return folded_window(pc_at(window, 0));
     endfunction
 
     function void build_ras_case();
@@ -340,9 +368,9 @@ package bpu_tb_pkg;
       // a target-buffer set of its own for each of f's blocks
       for (int j = 0; j < 32; j++) begin
         f_window = 64'h2400 + longint'(j);
-        if (!low_bits_used(f_window) && !low_bits_used(f_window + 1) && !low_bits_used(f_window + 4) &&
-            ((f_window + 4) & 31) != (g_window & 31) && (f_window & 31) != (g_window & 31) &&
-            ((f_window + 1) & 31) != (g_window & 31)) break;
+        if (!set_used(window_set(f_window)) && !set_used(window_set(f_window + 1)) &&
+            !set_used(window_set(f_window + 4)) && window_set(f_window) != window_set(g_window) &&
+            window_set(f_window + 1) != window_set(g_window) && window_set(f_window + 4) != window_set(g_window)) break;
       end
       clear_window(caller);
       add(pc_at(caller, 1), BR_CALL, pc_at(f_window, 0), 0, 0);
@@ -568,6 +596,7 @@ module conwy_bpu_tb;
   int bad_cold = 0;
   int bad_direction = 0;
   int bad_btb_miss = 0;
+  int bad_foreign = 0;                   // hit on the entry of another block
   int bad_other_exit = 0;
   int bad_return = 0;
   int bad_target = 0;
@@ -883,6 +912,7 @@ module conwy_bpu_tb;
     if (b.overridden && l0_right) bad_override++;
     if (cold) bad_cold++;
     else if (main_right) bad_rest++;
+    else if (b.btb_hit && (b.btb_slot < e.msg.block_pc[2:0] || (!o.taken && b.btb_kind != TYPE_COND))) bad_foreign++;
     else if (o.taken && !b.btb_hit) bad_btb_miss++;
     else if (o.taken && (b.btb_slot != o.exit_slot || b.btb_kind != o.kind)) bad_other_exit++;
     else if (b.btb_kind == TYPE_COND && b.main.taken != o.taken) bad_direction++;
@@ -1334,7 +1364,7 @@ module conwy_bpu_tb;
     int crowded;
     crowded = 0;
     foreach (per_set[i]) per_set[i] = 0;
-    foreach (taken_pcs[pc]) per_set[int'(pc & 255)]++;
+    foreach (taken_pcs[pc]) per_set[int'(folded_window(46'(pc)))]++;
     foreach (per_set[i]) if (per_set[i] > 2) crowded += per_set[i];
     $display("INFO program: %0d static branches, %0d block pcs and %0d level-0 indices in the window, %0d blocks that leave taken in target-buffer sets of more than two",
              prog.branches.num(), block_pcs.num(), l0_indices.num(), crowded);
@@ -1343,8 +1373,8 @@ module conwy_bpu_tb;
              model.account_ckpt_full, model.account_queue_full, model.account_idle);
     $display("INFO delivered right: %0d as predicted, %0d after an override of a level-0 miss, %0d of an aliased entry, %0d of a stale entry",
              good_plain, good_l0_miss, good_l0_alias, good_l0_stale);
-    $display("INFO redirected: cold %0d, direction %0d, target-buffer miss %0d, another exit in the entry %0d, return %0d, target %0d, other %0d",
-             bad_cold, bad_direction, bad_btb_miss, bad_other_exit, bad_return, bad_target, bad_rest);
+    $display("INFO redirected: cold %0d, entry of another block %0d, direction %0d, target-buffer miss %0d, another exit in the entry %0d, return %0d, target %0d, other %0d",
+             bad_cold, bad_foreign, bad_direction, bad_btb_miss, bad_other_exit, bad_return, bad_target, bad_rest);
     $display("INFO redirected after an override %0d, of which level 0 had been right %0d", bad_overridden, bad_override);
   endfunction
 
@@ -1401,15 +1431,20 @@ module conwy_bpu_tb;
     wait_cycle(SWEEP_CYCLES + 8);
   endtask
 
-  // Stated workload: the learnable program, every update and redirect 12 cycles after the block's
-  // last transfer, and a window that opens once the tables have settled (by cycle 10000 the figure
-  // changes by less than 1%). A block counts when its last message was transferred in the window
-  // and it was executed, so blocks cancelled by an override or a redirect never count.
+  // Stated workload: the learnable program, with every update and redirect sent 8 cycles after the
+  // block's last transfer. That is the earliest the interface allows, and it keeps the 11 blocks in
+  // flight (a checkpoint is held for L+3 cycles) within CKPT_DEPTH. +latency=N runs the same program
+  // at another latency for comparison. The window opens once the tables have settled (later windows
+  // of 10000 cycles are within 1% of it). A block counts when its last message was transferred in the
+  // window and it was executed, so blocks cancelled by an override or a redirect never count.
   task automatic run_workload();
+    int workload_latency;
+    workload_latency = 8;
+    void'($value$plusargs("latency=%d", workload_latency));
     prog.learnable = 1;
     prog.build_general(prog_rng, 8, 10);
-    lat_min = 12;
-    lat_max = 12;
+    lat_min = workload_latency;
+    lat_max = workload_latency;
     start_traffic();
     window_start = 10000;
     window_end = 30000;
