@@ -273,7 +273,7 @@ Tables
    * - target buffer
      - ``u_btb`` 2, ``fakeram_256x64``, one way each
      - valid [63], tag [62:53], conditional slots [52:45], type [44:43], exit slot [42:40], target ``p[39:0]`` [39:0]
-     - set ``w(p)``, tag ``p[20:11]``
+     - set ``w(p)``, tag ``{p[17:11], p[2:0]}``, so that set and tag together name ``p[17:0]``
 
 A target is ``{p_C[45:40], target[39:0]}``, so a branch to another 2^42-byte
 region is mispredicted. Sweeps write 0 to every row: the 128-row macros in the first 128 cycles of

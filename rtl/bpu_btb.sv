@@ -134,8 +134,8 @@ module bpu_btb
 
   assign way0 = btb_entry_t'(rdata[0]);
   assign way1 = btb_entry_t'(rdata[1]);
-  assign hit0 = looked_q && way0.valid && (way0.tag == look_pc[20:11]);
-  assign hit1 = looked_q && way1.valid && (way1.tag == look_pc[20:11]);
+  assign hit0 = looked_q && way0.valid && (way0.tag == {look_pc[17:11], look_pc[2:0]});
+  assign hit1 = looked_q && way1.valid && (way1.tag == {look_pc[17:11], look_pc[2:0]});
 
   always_ff @(posedge clk) begin
     hit <= hit0 || hit1;

@@ -232,7 +232,7 @@ module bpu_update
 
   always_comb begin
     btb_entry.valid = 1'b1;
-    btb_entry.tag = s2_upd.block_pc[20:11];
+    btb_entry.tag = {s2_upd.block_pc[17:11], s2_upd.block_pc[2:0]};
     btb_entry.cond_slots = s2_upd.nt_slots;
     btb_entry.kind = s2_upd.kind;
     btb_entry.exit_slot = s2_upd.exit_slot;
