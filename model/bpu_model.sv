@@ -104,6 +104,11 @@ package bpu_model_pkg;
     return pc[10:3] ^ {5'd0, pc[2:0]};
   endfunction
 
+  // target-buffer tag
+  function automatic bit [9:0] target_tag(bit [45:0] pc);
+    return {pc[17:11], pc[2:0]};
+  endfunction
+
   function automatic bit [9:0] table_index(bit [45:0] pc, bit [9:0] fold);
     return pc[9:0] ^ pc[19:10] ^ fold;
   endfunction
@@ -590,10 +595,10 @@ package bpu_model_pkg;
       btb_way = 0;
       entry = '0;
       if (!f.lost) begin
-        if (f.btb_entry[0][63] && f.btb_entry[0][62:53] == f.pc[20:11]) begin
+        if (f.btb_entry[0][63] && f.btb_entry[0][62:53] == target_tag(f.pc)) begin
           btb_hit = 1;
           entry = f.btb_entry[0];
-        end else if (f.btb_entry[1][63] && f.btb_entry[1][62:53] == f.pc[20:11]) begin
+        end else if (f.btb_entry[1][63] && f.btb_entry[1][62:53] == target_tag(f.pc)) begin
           btb_hit = 1;
           btb_way = 1;
           entry = f.btb_entry[1];
@@ -858,7 +863,7 @@ package bpu_model_pkg;
           bw.set = folded_window(pc);
           bw.way = c.btb_hit ? c.btb_way : btb_repl;
           if (!c.btb_hit) btb_repl = !btb_repl;
-          bw.entry = {1'b1, pc[20:11], upd2.nt_slots, upd2.kind, upd2.exit_slot, upd2.next_pc[39:0]};
+          bw.entry = {1'b1, target_tag(pc), upd2.nt_slots, upd2.kind, upd2.exit_slot, upd2.next_pc[39:0]};
           btb_buffer.push_back(bw);
           if (btb_buffer.size() > 2) model_error("target-buffer write buffer overflow");
         end
