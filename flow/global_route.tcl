@@ -1,0 +1,28 @@
+source [file dirname [info script]]/common.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_libraries {slow fast}
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTES
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -guide_file $out/route.guide
+estimate_parasitics -global_routing
+
+report_worst_slack -max -digits 1 > $out/timing_summary.rpt
+report_worst_slack -min -digits 1 >> $out/timing_summary.rpt
+report_tns -digits 1 >> $out/timing_summary.rpt
+
+write_db $out/$design.odb
