@@ -235,6 +235,8 @@ package bpu_model_pkg;
     int max_live_span;
     int lookups_lost;
     int ras_repairs;
+    int ras_repairs_at [32];
+    int btb_drain_and_write;
     int restores_matched;
     int restores_oldest;
     int restores_none;
@@ -263,6 +265,8 @@ package bpu_model_pkg;
       max_live_span = 0;
       lookups_lost = 0;
       ras_repairs = 0;
+      foreach (ras_repairs_at[i]) ras_repairs_at[i] = 0;
+      btb_drain_and_write = 0;
       restores_matched = 0;
       restores_oldest = 0;
       restores_none = 0;
@@ -458,7 +462,10 @@ package bpu_model_pkg;
     endfunction
 
     function void ras_restore(model_ckpt_t c);
-      if (ras[c.ras_ptr] != c.ras_top) ras_repairs++;
+      if (ras[c.ras_ptr] != c.ras_top) begin
+        ras_repairs++;
+        ras_repairs_at[c.ras_ptr]++;
+      end
       ras[c.ras_ptr] = c.ras_top;
       ras_ptr = c.ras_ptr;
     endfunction
@@ -948,6 +955,7 @@ package bpu_model_pkg;
       bit produced_valid;
       model_msg_t stepped_msg;
       bit stepped;
+      bit drained_alone;
       bit match_valid;
       int match_slot;
       model_ckpt_t match_ck;
@@ -1058,6 +1066,7 @@ package bpu_model_pkg;
       end
 
       // target-buffer write buffer: a lookup wins unless two writes wait
+      drained_alone = btb_buffer.size() == 1 && !stepped;
       if (btb_buffer.size() != 0 && (!stepped || btb_buffer.size() == 2)) begin
         model_btb_write_t bw;
         bw = btb_buffer.pop_front();
@@ -1071,6 +1080,7 @@ package bpu_model_pkg;
       // updates: writes of u+3, decision of u+2, then the match of u+1 found above
       apply_train();
       update_decide();
+      if (drained_alone && btb_buffer.size() != 0) btb_drain_and_write++;
       upd2_valid = match_valid;
       upd2 = upd1;
       upd2_matched = match_slot >= 0;

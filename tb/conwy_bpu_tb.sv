@@ -78,6 +78,7 @@ package bpu_tb_pkg;
     longint handler_window;
     bit [45:0] ras_cond_block;             // block of f's conditional
     bit [45:0] ras_return_block;           // block of f's real return
+    bit [45:0] ras_leaf_block;             // g, called on f's wrong path
     tb_random rng;
 
     function new(tb_random source);
@@ -87,6 +88,7 @@ package bpu_tb_pkg;
       handler = pc_at(handler_window, 0);
       ras_cond_block = '1;
       ras_return_block = '1;
+      ras_leaf_block = '1;
     endfunction
 
     function void add(bit [45:0] pc, int kind, bit [45:0] target, int pattern, int param);
@@ -381,6 +383,37 @@ package bpu_tb_pkg;
       add(pc_at(g_window, 2), BR_RET, '0, 0, 0);
       ras_cond_block = pc_at(f_window, 0);
       ras_return_block = pc_at(f_window + 4, 0);
+      ras_leaf_block = pc_at(g_window, 0);
+    endfunction
+
+    // Recursion through three windows to the given depth, calling f and g at every level, so that
+    // f's wrong path overwrites and the restore repairs every return-stack entry.
+    function void build_ras_recursion(int levels);
+      longint r_window;
+      r_window = 64'h2540;
+      for (int j = 0; j < 64; j++) begin
+        r_window = 64'h2540 + 3 * longint'(j);
+        if (!set_used(window_set(r_window)) && !set_used(window_set(r_window + 1)) &&
+            !set_used(window_set(r_window + 2))) break;
+      end
+      add(pc_at(r_window, 1), BR_CALL, ras_cond_block, 0, 0);
+      add(pc_at(r_window, 4), BR_CALL, ras_leaf_block, 0, 0);
+      add(pc_at(r_window + 1, 2), BR_COND, pc_at(r_window + 2, 0), PAT_LOOP, levels);
+      add(pc_at(r_window + 1, 5), BR_RET, '0, 0, 0);
+      add(pc_at(r_window + 2, 0), BR_CALL, pc_at(r_window, 0), 0, 0);
+      add(pc_at(r_window + 2, 3), BR_RET, '0, 0, 0);
+      add(pc_at(64'h203, 6), BR_CALL, pc_at(r_window, 0), 0, 0);
+    endfunction
+
+    // Loop of windows whose conditionals at slot 0 go either way at random to the next window.
+    // Every block then inserts history bit 1, so each block keeps one index and tag in every table.
+    function bit [45:0] build_flat_history(int windows, int trips);
+      longint base;
+      base = 64'h3840;
+      for (int j = 0; j < windows; j++) add(pc_at(base + longint'(j), 0), BR_COND, pc_at(base + longint'(j) + 1, 0), PAT_BIAS, 50);
+      add(pc_at(base + longint'(windows), 0), BR_COND, pc_at(base, 0), PAT_LOOP, trips);
+      add(pc_at(base + longint'(windows) + 1, 0), BR_JUMP, entry, 0, 0);
+      return pc_at(base, 0);
     endfunction
 
     // Chain of indirect jumps whose targets rotate, so every block is mispredicted and taken.
@@ -515,6 +548,7 @@ module conwy_bpu_tb;
   int upd_delay_max = 0;
   int update_lag = 0;
   bit burst_mode = 0;
+  bit east_held_in_bursts = 0;
   int hold_until = 0;
 
   // fetch target queue of the back end
@@ -1060,7 +1094,9 @@ module conwy_bpu_tb;
     upd_valid = upd_held;
     upd_data = upd_current;
 
-    if (ready_pct >= 100) pred_ready = 1'b1;
+    // The east edge stops before a burst fills, so level 0 stalls and each write drains alone.
+    if (east_held_in_bursts && (bursting || uq.size() >= depth - 4)) pred_ready = 1'b0;
+    else if (ready_pct >= 100) pred_ready = 1'b1;
     else if (ready_low_run > 0) begin
       ready_low_run--;
       pred_ready = 1'b0;
@@ -1490,12 +1526,19 @@ module conwy_bpu_tb;
   endtask
 
   task automatic run_ras();
+    int fewest;
     prog.build_general(prog_rng, 4, 6);
     prog.build_ras_case();
+    prog.build_ras_recursion(34);
     lat_min = 9;
     lat_max = 14;
     start_traffic();
     wait_cycle(12000);
+    foreach (model.ras_repairs_at[i]) begin
+      if (i == 0 || model.ras_repairs_at[i] < fewest) fewest = model.ras_repairs_at[i];
+    end
+    $display("INFO fewest return-stack repairs at one pointer %0d", fewest);
+    require(fewest >= 1, "a return-stack entry was never repaired");
     $display("INFO return-stack repairs on f's path %0d, f's returns predicted after them %0d", ras_case_repairs_seen,
              ras_case_returns_ok);
     require(ras_case_repairs_seen >= 3, "the wrong path in f never overwrote the return address");
@@ -1587,6 +1630,12 @@ module conwy_bpu_tb;
     wait_cycle(6000);
     $display("INFO lookups lost %0d, overrides of lost blocks %0d", model.lookups_lost, lost_overrides);
     require(model.lookups_lost >= 50, "fewer than 50 lookups lost to target-buffer writes");
+
+    // bursts into a full east queue
+    east_held_in_bursts = 1;
+    wait_cycle(9000);
+    $display("INFO target-buffer writes behind a lone draining write %0d", model.btb_drain_and_write);
+    require(model.btb_drain_and_write >= 50, "fewer than 50 target-buffer writes behind a lone draining write");
   endtask
 
   task automatic run_backpressure();
@@ -1604,11 +1653,22 @@ module conwy_bpu_tb;
   task automatic run_registers();
     bit [31:0] value;
     bit [2:0] ctrl_steps [6];
+    bit [45:0] flat_entry;
     prog.build_general(prog_rng, 8, 10);
+    flat_entry = prog.build_flat_history(8, 150);
     ready_pct = 90;
     lat_min = 8;
     lat_max = 12;
-    start_traffic();
+
+    // T5 and T6 swept while the flat-history loop refills them
+    traffic_on = 1;
+    schedule_boot(0, flat_entry);
+    power_on(6, 5);
+    wait_cycle(SWEEP_CYCLES + 1500);
+    for (int i = 0; i < 12; i++) begin
+      cfg_write_reg(REG_INVAL, 32'h60);
+      wait_cycles(300);
+    end
     wait_cycles(400);
     for (int a = 0; a < 16; a++) read_and_check(4'(a));
     ctrl_steps = '{3'd6, 3'd7, 3'd5, 3'd7, 3'd3, 3'd7};
