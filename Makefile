@@ -17,7 +17,7 @@ ROUTE := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan place cts groute route gds signoff ci ci-flow equivalence check-floorplan \
+.PHONY: synth floorplan place cts groute route gds picture signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -92,6 +92,12 @@ $(ROUTE)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(call merge_gds,$(ROUTE)/$(DESIGN).def,$@,$(ROUTE)/gds.log)
 
 gds: $(ROUTE)/$(DESIGN).gds
+
+# A small picture of the routed block for the README, at 0.3 um a pixel.
+picture: $(ROUTE)/$(DESIGN).png
+$(STAMPS)/route_picture.sha: $(ROUTE)/$(DESIGN).odb flow/picture.tcl
+$(ROUTE)/$(DESIGN).png: $(STAMPS)/route_picture.sha
+	PICTURE_RESOLUTION=0.3 $(call picture,$(ROUTE)/$(DESIGN).def,$@,$(ROUTE)/picture.log)
 
 # Sign-off, then the project's own checks; both run even when the first fails.
 signoff: $(ROUTE)/$(DESIGN).gds

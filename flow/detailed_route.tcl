@@ -11,11 +11,16 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+# FILL
+# Fill cells carry only the rails, so they go in after routing.
+filler_placement $fill_cells
+global_connect
 check_placement -verbose
 
 write_db $out/$design.odb
 write_def $out/$design.def
-write_verilog -remove_cells [list $tap_cell] $out/$design.v
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $out/$design.v
 
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -77,16 +77,20 @@ set pin_band_margin 2.0                  ;# from the macro rows' keep-outs
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}   ;# each threshold row type, so every n-well reaches a tap
 set tap_distance 25
 set tap_reach 30                         ;# no cell further from a tap
 
 # POWER
+# M7 to M9 at 10.8 um: at 21.6 um the level-0 macros dropped 4.4%, most of it
+# along the M8 and M7 runs from the nearest M9 strap.
 set pdn_straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
-  M7 {width 0.544 spacing 0.544 pitch 21.6  offset 2.0}
-  M8 {width 1.6   spacing 1.6   pitch 21.6  offset 4.0}
-  M9 {width 1.6   spacing 1.6   pitch 21.6  offset 4.0}
+  M7 {width 0.544 spacing 0.544 pitch 10.8  offset 2.0}
+  M8 {width 1.6   spacing 1.6   pitch 10.8  offset 4.0}
+  M9 {width 1.6   spacing 1.6   pitch 10.8  offset 4.0}
 }
 set macro_m5_pitch 2.16                  ;# macro grid, crosses every M4 supply stripe
 set cut_pitch_m6_m7 {0.34 0.08}
