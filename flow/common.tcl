@@ -64,3 +64,29 @@ proc stage_fail {message} {
   puts "FAIL: $message"
   exit 1
 }
+
+# The mission constraints hold scan_mode at 0, which hides the slew of its net
+# to every clock gate's test enable from the repair, so that net is repaired
+# with the case analysis lifted. Its routed slew still came out 5% over the
+# limit at the slow corner behind a BUFx2, so every buffer that drives a test
+# enable is then made a BUFx6f.
+proc repair_test_enable {} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports scan_mode]
+
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+      }
+    }
+  }
+}

@@ -110,6 +110,7 @@ report_clock_skew > $out/skew_before_repair.rpt
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_test_enable
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,8 @@ write_def $out/$design.gpl.def
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+repair_test_enable
 detailed_placement
 check_placement -verbose
 
