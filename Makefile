@@ -17,7 +17,7 @@ ROUTE := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan place cts groute route gds picture signoff ci ci-flow equivalence check-floorplan \
+.PHONY: synth floorplan place cts groute route gds eco signoff-eco picture drop-map signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -105,6 +105,27 @@ signoff: $(ROUTE)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# TIMING ECO
+# The second stepping at 975 MHz, a script on the routed database above.
+ECO := build/$(DESIGN)_eco/final
+$(STAMPS)/eco.sha: $(ROUTE)/$(DESIGN).odb $(SDC) $(FLOW_COMMON) eco/timing_eco.tcl
+$(ECO)/$(DESIGN).odb: $(STAMPS)/eco.sha
+	@mkdir -p $(ECO)
+	$(call layout,eco/timing_eco.tcl,$(ECO)/eco.log,STAGE_OUT=$(ECO) BASE_ODB=$(ROUTE)/$(DESIGN).odb SDC_FILE=$(SDC))
+
+$(STAMPS)/eco_gds.sha: $(ECO)/$(DESIGN).odb flow/gds.py
+$(ECO)/$(DESIGN).gds: $(STAMPS)/eco_gds.sha
+	$(call merge_gds,$(ECO)/$(DESIGN).def,$@,$(ECO)/gds.log)
+
+eco: $(ECO)/$(DESIGN).gds
+
+signoff-eco: $(ECO)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)
+
+# The static drop map of the last whole sign-off run, for runs/.
+drop-map:
+	python3 scripts/drop_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv 0.7 POWER runs/ir_drop_vdd.png
 
 # CHECKS
 ci:

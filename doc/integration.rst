@@ -9,8 +9,7 @@ core's integrator needs beyond the interface note (Conwy-BPU interface).
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/conwy_bpu/handoff/``:
+``make gds`` builds these from a clean checkout into ``build/conwy_bpu/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,24 +17,23 @@ Views
    * - view
      - file
    * - layout
-     - ``conwy_bpu.gds``
-   * - abstract
-     - ``conwy_bpu.lef``
-   * - timing, one file per corner
-     - ``conwy_bpu_ss.lib``, ``conwy_bpu_ff.lib``
+     - ``final/conwy_bpu.gds``
+   * - routed database, as DEF
+     - ``final/conwy_bpu.def``
    * - netlist
-     - ``conwy_bpu.v``
-   * - parasitics
-     - ``conwy_bpu.spef``
+     - ``final/conwy_bpu.v``
+   * - pin order (edge, layer, port, position)
+     - ``floorplan/pin_order.csv``
    * - constraints
-     - ``conwy_bpu.func.sdc``, ``conwy_bpu.shift.sdc``
-   * - pin order
-     - ``conwy_bpu.pins.csv``
+     - ``constraints/conwy_bpu.func.sdc`` and ``conwy_bpu.shift.sdc`` in the
+       repository
 
-The timing views are written one corner to a session, from the constraints
-without the driving-cell lines, so the fast view does not carry the slow
-clock to output. The SRAM macro views of the kit are typical only, so every
-figure that rests on them is an estimate.
+The abstract (LEF), the timing views per corner and the parasitics of the
+hand-off are not built yet. When they are, each timing view must be written
+in a session with one corner loaded, from the constraints without the
+driving-cell lines, so that the fast view does not carry the slow clock to
+output. The SRAM macro views of the kit are typical only, so every figure
+that rests on them is an estimate.
 
 Clocks and resets
 -----------------

@@ -399,8 +399,8 @@ updates are clock-gated.
 Floorplan
 ---------
 
-The floorplan is derived in "Floorplan derivation" once the first synthesis
-has counted the cells. The plan:
+The floorplan is derived in "Floorplan derivation" from the first
+synthesis. The plan:
 
 - The outline is a rectangle 1.25 times as wide as high, at 52% starting
   utilization (synthesized cells and macros over the core).
@@ -423,6 +423,28 @@ has counted the cells. The plan:
   about 54 flops) is a sink of the same tree run, with its own leaf driver
   and an insertion target about 40 ps early, to give its 50 ps hold. Port
   registers stay within 30 ps of the mean arrival.
+
+Floorplan derivation
+--------------------
+
+The first synthesis at ``CKPT_DEPTH`` 12 gave 4,596 um2 of standard cells,
+and the 19 macros take 6,180 um2 (17 register files of 8.36 x 33.6 um and two
+single-port macros of 16.72 x 42 um). At 52% the core needs 20,720 um2,
+which at 1.25:1 is 161 x 129 um. Rows and M4 tracks meet every 2.16 um, so
+the core is 162.0 x 129.6 um (20,995 um2, 51.3% starting utilization) and the
+die 166.3 x 133.9 um with a 2.16 um margin.
+
+- South row: five tables of two register files facing a 12 um channel, each
+  28.7 um wide, 143.6 um in all.
+- North row: T6 (28.7 um), level 0 (two pairs, 57.4 um, so the loop spans
+  about 59 um), the target buffer (two single-port macros facing one channel,
+  45.4 um) and the bimodal macro (8.4 um), 140.0 um in all.
+- The central band is 129.6 less 33.6 (south) and 42.0 (north), 54 um high,
+  where the plan had assumed 60 um.
+- Channels came out 11.9 to 12.2 um, because each macro is moved by a few
+  sites so that no M5 track crosses its column of M4 pins.
+- Pins: 171 on the west edge and 130 on the east, within the band, 73 on
+  the north edge and 38 on the south, with ``clk_core`` mid-way along it.
 
 Timing budgets
 --------------

@@ -65,11 +65,13 @@ set macro_rows {
 }
 
 # PINS
+# clk_core sits mid-way along the south edge, between the scan inputs and
+# outputs, so the tree's trunk starts at the centre of the core.
 set pin_plan {
   west  {layers {M4 M6} ports {upd_valid upd_data upd_ready rdr_valid rdr_data}}
   east  {layers {M4 M6} ports {pred_valid pred_data pred_ready}}
   north {layers {M5 M7} ports {clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata}}
-  south {layers {M5 M7} ports {clk_core rst_core_n scan_en scan_mode scan_in scan_out}}
+  south {layers {M5 M7} ports {scan_in scan_en clk_core rst_core_n scan_mode scan_out}}
 }
 set pin_width 0.024
 set pin_depth 0.24
