@@ -17,7 +17,7 @@ ROUTE := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan place cts groute route gds eco signoff-eco picture drop-map signoff ci ci-flow equivalence check-floorplan \
+.PHONY: synth floorplan place cts groute route gds eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -126,6 +126,14 @@ signoff-eco: $(ECO)/$(DESIGN).gds
 # The static drop map of the last whole sign-off run, for runs/.
 drop-map:
 	python3 scripts/drop_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv 0.7 POWER runs/ir_drop_vdd.png
+
+# Excerpts of the last whole sign-off runs, for runs/; LOG is the saved
+# output of the run (make signoff > LOG).
+excerpts:
+	scripts/excerpts.sh $(LOG) build/signoff/$(DESIGN) $(DESIGN)
+
+excerpts-eco:
+	scripts/excerpts.sh $(LOG) build/signoff/$(DESIGN)_eco $(DESIGN)_eco
 
 # CHECKS
 ci:

@@ -58,7 +58,7 @@ flow run that covers it.
      - high
      - No table is read during the sweep. The last redirect received during
        it is kept and applied at its end.
-     - ``reset_core``, four-state reset run
+     - ``reset_core``, four-state reset run (``make checks``)
    * - R6
      - ``rst_core_n`` falls between edges with ``upd_valid`` high. A
        synchronous-reset ready stays high to the next edge, so the back end
@@ -89,7 +89,9 @@ flow run that covers it.
      - medium
      - Macro clock pins are sinks of the same tree run, each with its own
        leaf driver and an insertion target about 40 ps early.
-     - clock-tree run record, sign-off ``clocks``
+     - run record 02 (read clocks lead by about 42 ps), sign-off
+       ``clocks``, own targets script (write clocks behind their gates still
+       arrive late, open)
    * - R10
      - A 4-bit slot index has constant or unread bits at depth 8 or less and
        codes with no slot at depth 12.
@@ -101,7 +103,8 @@ flow run that covers it.
      - M6 and M8 are both horizontal, so no M6 strap meets an M8 strap.
      - low
      - Sparse M7 straps between them.
-     - first static IR-drop run, drop map in runs/
+     - run record 04: 4.4% in the first run, 1.19% with M7 to M9 straps at
+       10.8 um, drop map ``runs/ir_drop_vdd.png``
    * - S1
      - An interrupt after block 1, whose slot is already freed, sends a
        redirect with id 1. The plan ignored unmatched ids, so the unit stays

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the
+slow corner in ``func`` (setup) and the worse of SS and FF (hold), from the
+flow's own reports unless the stage says sign-off. Area is standard-cell
+area without fill. Overflow is global-route overflow, DRC the router's
+violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 first synthesis, ``CKPT_DEPTH`` 6, 8, 12
+     - c1e2e3a
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,907 / 4,176 / 4,596
+   * - 02 first layout
+     - c1e2e3a
+     - placement
+     - +102.1
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 02 first layout
+     - c1e2e3a
+     - detailed route, first try
+     - 
+     - 
+     - 
+     - 0
+     - 1,740
+     - 
+   * - 02 first layout
+     - 7ffb4d3
+     - sign-off, whole
+     - +67.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,910
+   * - 04 fill and top straps
+     - 24d3e13
+     - sign-off, whole
+     - +61.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 5,905
+   * - 04 test-enable slew
+     - see record 04
+     - sign-off, whole
+     - see record 04
+     - 0
+     - see record 04
+     - 0
+     - 0
+     - see record 04
+
+Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
+``04-first-signoff.rst``. ``signoff.csv`` holds the figures of the last
+whole sign-off run, written by the sign-off command's record option.
+``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
+voltage table (``make drop-map``).

@@ -1,0 +1,18 @@
+name,figure,value
+conwy_bpu,bench_blocks_per_kcycle,496
+conwy_bpu,bench_cycles,30593
+conwy_bpu,bench_override_latency_max,3
+conwy_bpu,bench_redirect_latency_max,3
+conwy_bpu,cell_area_um2,5887.84
+conwy_bpu,core_area_um2,20995.2
+conwy_bpu,die_area_um2,22273.6
+conwy_bpu,excepted_endpoints,472
+conwy_bpu,exceptions,28
+conwy_bpu,hold_slack_ns,0.008822
+conwy_bpu,max_delays_ns,1
+conwy_bpu,period_ns,1.0667
+conwy_bpu,power_mw,145.162
+conwy_bpu,setup_slack_ns,0.037608
+conwy_bpu,synth_cells,28842
+conwy_bpu,timed_endpoints,40326
+conwy_bpu,wire_length_um,277172
