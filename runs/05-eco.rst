@@ -1,0 +1,65 @@
+Run 05: timing ECO for 975 MHz
+==============================
+
+The second stepping runs at 975 MHz (1025.6 ps), with the port budgets
+scaled to the period. RTL, outline, pins, macros, clock tree and power grid
+are frozen, so the change is ``eco/timing_eco.tcl``, a script on the routed
+database of the first stepping (flow at 98a33ab), made by ``make eco`` and
+judged by ``signoff/conwy_bpu_eco.toml``.
+
+Before
+------
+
+Timed at 1025.6 ps with its own extraction, the first stepping's layout
+missed setup by 9.5 ps on 7 endpoints (TNS -28.8 ps). Hold was +7.8 ps.
+
+What the script does
+--------------------
+
+- Setup repair with a 5 ps margin, with the clock nets under dont_touch. It
+  resized 5 cells, three of them threshold swaps.
+- Hold repair to zero. The first try used the base flow's 10 ps hold margin
+  and added 880 buffers (2.99% of the cells) for two endpoints that already
+  met, so the margin was dropped.
+- Cells that kept their master are locked during legalization, so only new
+  and resized cells move.
+- Nets on new or resized cells lose their wires and get incremental global
+  routes, and the router keeps every other wire, the clock tree's included.
+  Routing every signal net again gave 2 violations, and routing with no
+  wire removed left 4,985, so this form was kept.
+
+Result
+------
+
+The sign-off run of ``signoff/conwy_bpu_eco.toml`` passed 28 checks,
+``frozen`` (logic, pins, pin order, outline, clock tree) among them, with
+the workload goal open as for the first stepping. Its ``record`` check
+needed a first run with the record option, which followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first stepping, 1066.7 ps
+     - ECO, 1025.6 ps
+   * - setup slack (sign-off, worst mode and corner)
+     - +37.6 ps
+     - +12.3 ps
+   * - hold slack
+     - +8.8 ps
+     - +9.2 ps
+   * - cells added, resized, moved
+     -
+     - 83, 34, 2 of 35,713 placed (0.33%, limit 3%)
+   * - nets routed again
+     -
+     - 1,840
+   * - SLVT share (ECO report)
+     - 1.3%
+     - 1.17% (limit 28%)
+   * - IR drop
+     - 1.19%
+     - 1.22%
+   * - power (typical, workload)
+     - 145.2 mW
+     - 147.7 mW
