@@ -34,7 +34,10 @@ Result
 The sign-off run of ``signoff/conwy_bpu_eco.toml`` passed 28 checks,
 ``frozen`` (logic, pins, pin order, outline, clock tree) among them, with
 the workload goal open as for the first stepping. Its ``record`` check
-needed a first run with the record option, which followed.
+failed only because ``signoff.csv`` had no row for this configuration yet,
+and the run with the record option that followed ended::
+
+    SIGNOFF OPEN conwy_bpu_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -65,17 +65,35 @@ violations.
      - 0
      - 5,905
    * - 04 test-enable slew
-     - see record 04
+     - aceefd7
      - sign-off, whole
-     - see record 04
+     - +44.0
      - 0
-     - see record 04
+     - +8.2
      - 0
      - 0
-     - see record 04
+     - 5,915
+   * - 04 clk_core at the south edge centre
+     - 98a33ab
+     - sign-off, whole
+     - +37.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 5,888
+   * - 05 timing ECO at 1025.6 ps
+     - 8d1ce63
+     - sign-off, whole
+     - +12.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,895
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
-``04-first-signoff.rst``. ``signoff.csv`` holds the figures of the last
+``04-first-signoff.rst``, ``05-eco.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
 voltage table (``make drop-map``).

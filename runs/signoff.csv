@@ -16,3 +16,21 @@ conwy_bpu,setup_slack_ns,0.037608
 conwy_bpu,synth_cells,28842
 conwy_bpu,timed_endpoints,40326
 conwy_bpu,wire_length_um,277172
+conwy_bpu_eco,bench_blocks_per_kcycle,496
+conwy_bpu_eco,bench_cycles,30607
+conwy_bpu_eco,bench_override_latency_max,3
+conwy_bpu_eco,bench_redirect_latency_max,3
+conwy_bpu_eco,cell_area_um2,5894.91
+conwy_bpu_eco,core_area_um2,20995.2
+conwy_bpu_eco,die_area_um2,22273.6
+conwy_bpu_eco,eco_changed_pct,0.333212
+conwy_bpu_eco,excepted_endpoints,472
+conwy_bpu_eco,exceptions,28
+conwy_bpu_eco,hold_slack_ns,0.009177
+conwy_bpu_eco,max_delays_ns,1
+conwy_bpu_eco,period_ns,1.0256
+conwy_bpu_eco,power_mw,147.741
+conwy_bpu_eco,setup_slack_ns,0.01228
+conwy_bpu_eco,synth_cells,28842
+conwy_bpu_eco,timed_endpoints,40326
+conwy_bpu_eco,wire_length_um,277207
