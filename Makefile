@@ -17,7 +17,7 @@ ROUTE := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan place cts groute route gds eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
+.PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -105,6 +105,25 @@ signoff: $(ROUTE)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# Layout, abstract, timing views at SS and FF, netlist, parasitics,
+# constraints and pin order of the first stepping.
+HANDOFF := $(BUILD)/handoff
+handoff: $(HANDOFF)/$(DESIGN)_fast.lib
+
+$(STAMPS)/handoff.sha: $(ROUTE)/$(DESIGN).gds $(SDC) $(FLOW_COMMON) flow/handoff.tcl
+$(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff.sha
+	@mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SDC) > $(HANDOFF)/$(DESIGN).views.sdc
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/abstract.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=abstract HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb)
+	cp $(ROUTE)/$(DESIGN).gds $(ROUTE)/$(DESIGN).v $(FLOORPLAN)/pin_order.csv constraints/$(DESIGN).*.sdc $(HANDOFF)/
+
+$(HANDOFF)/$(DESIGN)_slow.lib: $(HANDOFF)/$(DESIGN).spef
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/slow.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb SDC_FILE=$(HANDOFF)/$(DESIGN).views.sdc)
+
+$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
+	$(call layout,flow/handoff.tcl,$(HANDOFF)/fast.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb SDC_FILE=$(HANDOFF)/$(DESIGN).views.sdc)
 
 # TIMING ECO
 # The second stepping at 975 MHz, a script on the routed database above.

@@ -9,7 +9,8 @@ core's integrator needs beyond the interface note (Conwy-BPU interface).
 Views
 -----
 
-``make gds`` builds these from a clean checkout into ``build/conwy_bpu/``:
+``make handoff`` builds the views of the first stepping from a clean
+checkout into ``build/conwy_bpu/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +18,28 @@ Views
    * - view
      - file
    * - layout
-     - ``final/conwy_bpu.gds``
-   * - routed database, as DEF
-     - ``final/conwy_bpu.def``
+     - ``conwy_bpu.gds``
+   * - abstract
+     - ``conwy_bpu.lef``
+   * - timing, SS 0.63 V 100 C and FF
+     - ``conwy_bpu_slow.lib``, ``conwy_bpu_fast.lib``
    * - netlist
-     - ``final/conwy_bpu.v``
-   * - pin order (edge, layer, port, position)
-     - ``floorplan/pin_order.csv``
+     - ``conwy_bpu.v``
+   * - parasitics
+     - ``conwy_bpu.spef``
    * - constraints
-     - ``constraints/conwy_bpu.func.sdc`` and ``conwy_bpu.shift.sdc`` in the
-       repository
+     - ``conwy_bpu.func.sdc``, ``conwy_bpu.shift.sdc``
+   * - pin order (edge, layer, port, position)
+     - ``pin_order.csv``
 
-The abstract (LEF), the timing views per corner and the parasitics of the
-hand-off are not built yet. When they are, each timing view must be written
-in a session with one corner loaded, from the constraints without the
-driving-cell lines, so that the fast view does not carry the slow clock to
-output. The SRAM macro views of the kit are typical only, so every figure
-that rests on them is an estimate.
+Each timing view is written in a session with only its corner loaded, from
+the constraints without the driving-cell lines, so that the fast view does
+not carry the slow clock to output (273 ps at SS, 136 ps at FF) and no arc
+counts the port's driver. The views leave out the crossing and reset
+exceptions with ``-to``, so they are tighter than the block. The SRAM macro
+views of the kit are typical only, so every figure that rests on them is an
+estimate. The 975 MHz revision is ``build/conwy_bpu_eco/final/`` after
+``make eco``; its views are not written separately.
 
 Clocks and resets
 -----------------
