@@ -14,6 +14,7 @@ PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
 GROUTE := $(BUILD)/groute
 ROUTE := $(BUILD)/final
+ECO := build/$(DESIGN)_eco/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
@@ -99,11 +100,13 @@ $(STAMPS)/route_picture.sha: $(ROUTE)/$(DESIGN).odb flow/picture.tcl
 $(ROUTE)/$(DESIGN).png: $(STAMPS)/route_picture.sha
 	PICTURE_RESOLUTION=0.3 $(call picture,$(ROUTE)/$(DESIGN).def,$@,$(ROUTE)/picture.log)
 
-# Sign-off, then the project's own checks; both run even when the first fails.
-signoff: $(ROUTE)/$(DESIGN).gds
+# Sign-off of both steppings, one after the other, then the project's own
+# checks; each runs even when an earlier one fails.
+signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -127,7 +130,6 @@ $(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
 
 # TIMING ECO
 # The second stepping at 975 MHz, a script on the routed database above.
-ECO := build/$(DESIGN)_eco/final
 $(STAMPS)/eco.sha: $(ROUTE)/$(DESIGN).odb $(SDC) $(FLOW_COMMON) eco/timing_eco.tcl
 $(ECO)/$(DESIGN).odb: $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
