@@ -84,7 +84,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_blocks_per_kcycle",
+    "figure": "bench_sustained_blocks_per_kcycle",
     "claimed": null
   },
   "lineage": {

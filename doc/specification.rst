@@ -345,16 +345,56 @@ of the block pc of the update). Let ``d`` be the update's taken bit.
   hit way, or on a miss to the way of a replacement bit that toggles on each
   such write.
 - Level 0: the entry of block X is written when the next update (block N)
-  is taken, because the candidate carries N's direction. Candidate
+  is accepted, because the candidate carries N's direction. Candidate
   ``taken_X`` of X's entry gets ``{own=taken_X, valid=1, nt_slots_X,
   d_next, type_X, exit_slot_X, next_pc_X}`` where ``d_next`` is ``taken_N``
   if N's block pc equals X's next pc, else 0. Bit 61 of the other candidate
-  is written with ``taken_X`` too. The write is made for every update N taken
-  while ``TRAIN_EN`` is set, matched or not. The pending X is then replaced by
+  is written with ``taken_X`` too. The write is made for every update N
+  accepted while ``TRAIN_EN`` is set, matched or not. The pending X is then replaced by
   N if N's id matched, else dropped.
 
 Each table gets at most one write per update. Writes use the macros' bit
 masks, so no table is read for training.
+
+Throughput
+----------
+
+Once trained, the unit delivers one block a cycle as long as level 0 and
+the main predictor agree with the program, no table is swept, and fewer
+than ``CKPT_DEPTH`` blocks await their update. A checkpoint is held from
+``t`` until the edge that ends ``u+1``, which is the update latency plus 3
+cycles when the back end returns each update ``L`` cycles after the block's
+last transfer. With 12 checkpoints, ``L`` may be 9 at most. A block costs
+more than one cycle when level 0 is overridden (4 cycles), when the back end
+redirects (3 cycles from the redirect, plus the back end's own delay), when
+a target-buffer write takes the lookup slot (no cycle, but the block is
+checked by level 0's prediction only), and during a sweep.
+
+A program that the unit sustains at one block a cycle keeps to these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - why the unit follows it
+   * - every block leaves by one branch at most, with the same exit slot and type at every visit on which it is taken
+     - a target-buffer entry and a level-0 candidate each hold one exit
+   * - each level-0 index, read with one direction, needs the same candidate at every visit (next pc, exit slot, type, conditional slots and the next block's direction)
+     - level 0 keeps one candidate per index and direction, written from the last update. This excludes two blocks whose paths fold to one index, and conditional patterns that the four-block path does not decide (a one-block loop of more than three trips)
+   * - the direction of each conditional exit is decided by its block pc and the last eight history bits
+     - T1 (history of 8) or the bimodal then provides it, so the main predictor agrees with level 0
+   * - calls nest at most 32 deep
+     - the return stack has 32 entries
+   * - at most two blocks that leave by a taken branch share a target-buffer set ``w(p)``
+     - the target buffer has two ways, and set and tag together name ``p[17:0]``
+   * - every target lies in its block's 2^42-byte region, and no jump has more than one target
+     - a target-buffer entry holds ``target[39:0]`` and one target
+
+The back end must also keep the fetch target queue ready, return updates in
+order within 9 cycles, and redirect only on a misprediction. A general
+program, with longer loops and blocks that leave by different branches,
+breaks the second and first rules, and its throughput is then set by the
+overrides and redirects that they cause.
 
 Clocks, resets and modes
 ------------------------
