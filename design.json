@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=sustained"
     ]
   },
   "spec": "doc/specification.rst",

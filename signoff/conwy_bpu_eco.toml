@@ -87,4 +87,4 @@ reason = "read data is held on clk_core while the acknowledge is high, and clk_c
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=sustained"

@@ -196,11 +196,14 @@ package bpu_tb_pkg;
     endfunction
 
     bit learnable = 0;                     // deterministic conditionals only
+    bit sustained = 0;                     // only what the unit follows at one block a cycle
 
     // Loops of the learnable program are short (2 to 6 trips) or long (16 to 64), about half each.
+    // A sustained loop is a single block that runs 2 or 3 times, which the four-block path still decides.
     function int loop_trips(tb_random g, int short_span);
       int long_loop;
       int trips;
+      if (sustained) return 2 + g.below(2);
       if (!learnable) begin
         trips = 2 + g.below(short_span);
         return trips;
@@ -213,6 +216,10 @@ package bpu_tb_pkg;
 
     function int pick_pattern(tb_random g, output int param);
       int c;
+      if (sustained) begin
+        param = 0;
+        return g.chance(50) ? PAT_ALWAYS : PAT_NEVER;
+      end
       c = g.below(100);
       param = 0;
       if (learnable) begin
@@ -253,6 +260,8 @@ package bpu_tb_pkg;
       int b;
       int c;
       int d;
+      int resume;
+      bit looped;
       main_window = 64'h200;
       entry = pc_at(main_window, 0);
       for (int i = 0; i < n_funcs; i++) begin
@@ -263,6 +272,7 @@ package bpu_tb_pkg;
         for (int w = 0; w < fsize[i]; w++) begin
           longint window;
           window = fbase[i] + longint'(w);
+          looped = 0;
           if (w == fsize[i] - 1) begin
             a = g.below(5);
             add(pc_at(window, 3 + a), BR_RET, '0, 0, 0);
@@ -283,14 +293,18 @@ package bpu_tb_pkg;
             a = g.below(4);
             b = g.below(w);
             d = loop_trips(g, 4);
-            add(pc_at(window, 4 + a), BR_COND, pc_at(fbase[i] + longint'(b), 0), PAT_LOOP, d);
+            if (sustained) add(pc_at(window, 4 + a), BR_COND, pc_at(window, 0), PAT_LOOP, d);
+            else add(pc_at(window, 4 + a), BR_COND, pc_at(fbase[i] + longint'(b), 0), PAT_LOOP, d);
+            looped = 1;
           end
           if (g.chance(30)) begin
             pattern = pick_pattern(g, param);
-            if (!learnable) begin
+            if (!learnable && !sustained) begin
               pattern = PAT_SEQ;
               param = int'(g.next() & 32'hFFFF);
             end
+            // a later conditional never branches, so the loop's block keeps one exit
+            if (sustained && looped) pattern = PAT_NEVER;
             a = g.below(3);
             b = g.below(4);
             add(pc_at(window, 5 + a), BR_COND, pc_at(window + 1, b), pattern, param);
@@ -300,6 +314,7 @@ package bpu_tb_pkg;
       for (int w = 0; w < n_main; w++) begin
         longint window;
         window = main_window + longint'(w);
+        resume = 0;
         if (w == n_main - 1) begin
           add(pc_at(window, 6), BR_JUMP, entry, 0, 0);
           continue;
@@ -308,13 +323,15 @@ package bpu_tb_pkg;
           a = g.below(5);
           b = g.below(n_funcs);
           add(pc_at(window, a), BR_CALL, pc_at(fbase[b], 0), 0, 0);
+          resume = a + 1;
         end
         if (g.chance(35)) begin
           if (w > 1 && g.chance(50)) begin
             a = g.below(2);
             b = g.below(w);
             d = loop_trips(g, 3);
-            add(pc_at(window, 5 + a), BR_COND, pc_at(main_window + longint'(b), 0), PAT_LOOP, d);
+            if (sustained) add(pc_at(window, 5 + a), BR_COND, pc_at(window, resume), PAT_LOOP, d);
+            else add(pc_at(window, 5 + a), BR_COND, pc_at(main_window + longint'(b), 0), PAT_LOOP, d);
           end else begin
             pattern = pick_pattern(g, param);
             a = g.below(2);
@@ -425,6 +442,116 @@ package bpu_tb_pkg;
                   pc_at(base[(i + 7) % 12], 0));
       end
       entry = pc_at(base[0], 0);
+    endfunction
+
+    // THROUGHPUT RULES
+    int rule_block_pcs;
+    int rule_indices;
+    int rule_crowded_set;                  // most taken-exit blocks in one target-buffer set
+    int rule_depth;                        // deepest call nesting
+    bit [7:0] rule_path [$];               // level-0 index of each block from the boot
+
+    // Steps the program from its entry as a trained level 0 follows it and returns the first rule
+    // that a visit breaks, or an empty string. The boot restart forms its index from pc 0 and path 0.
+    function string check_sustained(int steps);
+      bit [59:0] candidate [int];
+      bit [4:0] exit_of [longint];
+      bit direction_of [longint];
+      bit [45:0] jump_target [longint];
+      bit block_seen [longint];
+      bit index_seen [int];
+      int taken_in_set [256];
+      bit [45:0] pc;
+      bit [45:0] previous;
+      bit [7:0] path;
+      bit [7:0] index;
+      bit [7:0] history;
+      bit waiting;
+      int waiting_key;
+      bit [58:0] waiting_fields;
+      outcome_t o;
+      string broken;
+
+      foreach (branches[key]) begin
+        int kind;
+        kind = int'(branches[key].kind);
+        if (kind == BR_IJUMP || kind == BR_IRET) return $sformatf("jump at %h has more than one target", 46'(key));
+      end
+
+      counts.delete();
+      call_stack.delete();
+      in_handler = 0;
+      rule_path.delete();
+      foreach (taken_in_set[i]) taken_in_set[i] = 0;
+      rule_depth = 0;
+      pc = entry;
+      previous = '0;
+      path = '0;
+      history = '0;
+      waiting = 0;
+      broken = "";
+      for (int n = 0; n < steps && broken == ""; n++) begin
+        bit [59:0] needed;
+        longint context_key;
+
+        // level-0 index and block outcome
+        path = {path[5:0], 2'b00} ^ folded_window(pc);
+        index = path ^ previous[18:11];
+        rule_path.push_back(index);
+        index_seen[int'(index)] = 1;
+        block_seen[longint'(pc)] = 1;
+        o = run_block(pc);
+        if (call_stack.size() > rule_depth) rule_depth = call_stack.size();
+
+        // candidate of the block before, completed by this block's direction
+        if (waiting) begin
+          needed = {waiting_fields, o.taken};
+          if (candidate.exists(waiting_key) && candidate[waiting_key] != needed)
+            broken = $sformatf("block %h needs another candidate at level-0 index %h, direction %0d", previous,
+                               8'(waiting_key >> 1), waiting_key & 1);
+          candidate[waiting_key] = needed;
+        end
+
+        // one exit per block, its set, region and target
+        if (o.taken) begin
+          if (!exit_of.exists(longint'(pc))) begin
+            exit_of[longint'(pc)] = {o.kind, o.exit_slot};
+            taken_in_set[int'(folded_window(pc))]++;
+          end else if (exit_of[longint'(pc)] != {o.kind, o.exit_slot}) begin
+            broken = $sformatf("block %h leaves by two branches", pc);
+          end
+          if (o.next_pc[45:40] != pc[45:40]) broken = $sformatf("block %h leaves its region", pc);
+          if (o.kind == TYPE_JUMP) begin
+            if (jump_target.exists(longint'(pc)) && jump_target[longint'(pc)] != o.next_pc)
+              broken = $sformatf("jump of block %h has two targets", pc);
+            jump_target[longint'(pc)] = o.next_pc;
+          end
+        end
+        if (taken_in_set[int'(folded_window(pc))] > 2)
+          broken = $sformatf("three blocks that leave taken share target-buffer set %h", folded_window(pc));
+        if (rule_depth > 32) broken = "calls nest deeper than 32";
+
+        // direction from the block pc and the last eight history bits
+        context_key = longint'({pc, history});
+        if (direction_of.exists(context_key) && direction_of[context_key] != o.taken)
+          broken = $sformatf("block %h goes both ways after history %b", pc, history);
+        direction_of[context_key] = o.taken;
+
+        waiting = 1;
+        waiting_key = int'({index, o.taken});
+        waiting_fields = {o.next_pc, o.exit_slot, o.kind, o.nt_slots};
+        history = {history[6:0], o.taken ^ o.exit_slot[0]};
+        previous = pc;
+        pc = o.next_pc;
+      end
+
+      rule_block_pcs = block_seen.num();
+      rule_indices = index_seen.num();
+      rule_crowded_set = 0;
+      foreach (taken_in_set[i]) if (taken_in_set[i] > rule_crowded_set) rule_crowded_set = taken_in_set[i];
+      counts.delete();
+      call_stack.delete();
+      return broken;
     endfunction
   endclass
 
@@ -640,6 +767,18 @@ module conwy_bpu_tb;
   bit block_pcs [longint];
   bit taken_pcs [longint];
   bit l0_indices [int];
+
+  // sustained run, cycles of the window by cause
+  bit sustained_run = 0;
+  int steps_seen = 0;
+  int lost_override_restart = 0;
+  int lost_redirect_restart = 0;
+  int lost_ckpt_full = 0;
+  int lost_queue_full = 0;
+  int lost_sweep = 0;
+  int lost_register = 0;
+  int lost_no_block = 0;
+  int lost_lookup_redirects = 0;
 
   // REPORTING
   function automatic void fail(string text);
@@ -955,6 +1094,42 @@ module conwy_bpu_tb;
     else bad_rest++;
   endfunction
 
+  // The model's level-0 index of each executed block must be the one the rule check stepped.
+  function automatic void follow_path(ftq_entry_t e, bit mispredicted, bit counted);
+    int n;
+    model_block_t b;
+    n = blocks_executed - 1;
+    if (n >= prog.rule_path.size()) begin
+      fail("the run executed more blocks than the rule check stepped");
+      return;
+    end
+    if (!model.blocks.exists(e.seq)) begin
+      fail("a delivered block has no record in the model");
+      return;
+    end
+    b = model.blocks[e.seq];
+    if (b.l0_index != prog.rule_path[n]) begin
+      mismatch(model.cycle, "l0_index", 64'(prog.rule_path[n]), 64'(b.l0_index));
+      fail("level-0 index of an executed block");
+    end
+    if (counted && mispredicted && b.main.lookup_lost) lost_lookup_redirects++;
+  endfunction
+
+  // Why level 0 did not step in a window cycle, from the model's state at the start of the cycle.
+  // The cancelled steps come from the model's own account.
+  function automatic void count_lost_cycle(int x);
+    if (x < window_start || x >= window_end) return;
+    if (model.redirect_reg_valid || (x == SWEEP_CYCLES && model.redirect_kept_valid)) lost_redirect_restart++;
+    else if (model.override_restart_valid && model.override_restart_cycle == x) lost_override_restart++;
+    else if (x < SWEEP_CYCLES || (model.write_active && model.write_addr == REG_INVAL && model.write_data[8:0] != 9'd0 &&
+                                  x >= model.write_w + 6 && x < model.write_s)) lost_sweep++;
+    else if (model.write_active && x >= model.write_w + 1 && x <= model.write_s) lost_register++;
+    else if (!model.has_current) lost_no_block++;
+    else if (model.live_count() >= depth) lost_ckpt_full++;
+    else if (model.east.size() > QUEUE_STEP_LIMIT) lost_queue_full++;
+    else steps_seen++;
+  endfunction
+
   function automatic void resolve_head(int x);
     ftq_entry_t e;
     outcome_t o;
@@ -998,6 +1173,7 @@ module conwy_bpu_tb;
     blocks_executed++;
     exec_pc = o.next_pc;
     mispredicted = e.msg.taken != o.taken || e.msg.next_pc != o.next_pc || (o.taken && e.msg.exit_slot != o.exit_slot);
+    if (sustained_run) follow_path(e, mispredicted, counted);
     account_block(e, o, mispredicted, counted);
     u.next_pc = o.next_pc;
     u.exit_slot = o.exit_slot;
@@ -1207,6 +1383,7 @@ module conwy_bpu_tb;
     if (model.error_count != 0) fail({"model: ", model.last_error});
 
     backend_drive(x);
+    if (sustained_run) count_lost_cycle(x);
   endfunction
 
   always @(posedge clk_core) begin
@@ -1449,6 +1626,7 @@ module conwy_bpu_tb;
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "sustained": run_sustained();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -1496,6 +1674,86 @@ module conwy_bpu_tb;
     $display("FIGURE blocks_per_kcycle %0d", (window_blocks * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
     $display("FIGURE override_latency_max %0d", override_latency_max);
     $display("FIGURE redirect_latency_max %0d", redirect_latency_max);
+  endtask
+
+  // Sustained program: general programs are drawn from a stream of their own until one keeps to the
+  // throughput rules. The queue is always ready, every update returns 8 cycles after the block's last
+  // transfer (+latency=N) and only real mispredictions redirect. The warm-up takes the first 6000
+  // cycles (5744 of traffic after the reset sweep), and the window the next 12000. Blocks count as in
+  // the workload run, and the register port is read throughout the window.
+  task automatic run_sustained();
+    tb_random draw;
+    string broken;
+    int attempts;
+    int sustained_latency;
+    int lookups_before;
+    int lookups;
+    int window_cycles;
+    int figure;
+    bit [31:0] value;
+
+    // program
+    window_start = 6000;
+    window_end = 18000;
+    draw = new(64'(seed) * 64'd15485863 + 64'd101);
+    attempts = 0;
+    do begin
+      attempts++;
+      prog = new(rng);
+      prog.sustained = 1;
+      prog.build_general(draw, 8, 10);
+      broken = prog.check_sustained(window_end + 2000);
+    end while (broken != "" && attempts < 400);
+    require(broken == "", $sformatf("none of %0d programs kept to the throughput rules, the last because %s", attempts,
+                                    broken));
+    if (broken != "") return;
+    $display("INFO program: %0d static branches, %0d block pcs, %0d level-0 indices, at most %0d taken-exit blocks in a target-buffer set, calls %0d deep, draw %0d",
+             prog.branches.num(), prog.rule_block_pcs, prog.rule_indices, prog.rule_crowded_set, prog.rule_depth,
+             attempts);
+
+    // back end
+    sustained_latency = 8;
+    void'($value$plusargs("latency=%d", sustained_latency));
+    lat_min = sustained_latency;
+    lat_max = sustained_latency;
+    model.account_from = window_start;
+    model.account_to = window_end;
+    sustained_run = 1;
+    start_traffic();
+
+    // window
+    wait_cycle(window_start);
+    lookups_before = model.lookups_lost;
+    while (model.cycle < window_end - 400) begin
+      cfg_read_reg(REG_STATUS, value);
+      cfg_read_reg(REG_BLOCKS, value);
+      cfg_read_reg(REG_OVERRIDES, value);
+      cfg_read_reg(REG_REDIRECTS, value);
+      wait_cycles(100);
+    end
+    wait_cycle(window_end);
+    lookups = model.lookups_lost - lookups_before;
+
+    // Blocks transferred late in the window are executed before the freeze, so that they count.
+    wait_cycles(sustained_latency + 8);
+    freeze_and_read_counters();
+
+    // figures
+    window_cycles = window_end - window_start;
+    figure = (window_blocks * 1000 + window_cycles / 2) / window_cycles;
+    if (steps_seen != model.account_steps)
+      fail($sformatf("%0d window cycles stepped by the bench's count, %0d by the model's", steps_seen, model.account_steps));
+    $display("INFO window cycles %0d to %0d at latency %0d, blocks %0d, steps %0d of which cancelled %0d", window_start,
+             window_end, sustained_latency, window_blocks, model.account_steps,
+             model.account_cancelled[1] + model.account_cancelled[2]);
+    $display("INFO cycles lost: overrides %0d, redirects %0d, checkpoints full %0d, sweep %0d, register port %0d, queue full %0d, no current block %0d",
+             model.account_cancelled[1] + lost_override_restart, model.account_cancelled[2] + lost_redirect_restart,
+             lost_ckpt_full, lost_sweep, lost_register, lost_queue_full, lost_no_block);
+    $display("INFO lookups lost to target-buffer writes %0d, no cycle of their own; their cost is not told apart from the redirects, and %0d redirected blocks had lost theirs",
+             lookups, lost_lookup_redirects);
+    $display("FIGURE sustained_blocks_per_kcycle %0d", figure);
+    // A checkpoint is held for the latency plus 3 cycles, so the 12 checkpoints run out above a latency of 9.
+    if (sustained_latency <= 9) require(figure >= 950, "sustained program below 950 blocks per 1000 cycles");
   endtask
 
   task automatic run_redirects();
