@@ -460,9 +460,13 @@ synthesis. The plan:
   straps, sparse M7 straps (M6 and M8 are both horizontal), and M8 and M9
   straps, which are the block's supply pins. Signals route on M1 to M7.
 - Clock: one tree for each clock. Each macro clock pin (25 fF, the load of
-  about 54 flops) is a sink of the same tree run, with its own leaf driver
-  and an insertion target about 40 ps early, to give its 50 ps hold. Port
-  registers stay within 30 ps of the mean arrival.
+  about 54 flops) has its own leaf next to the pin, a buffer or, for a
+  write clock, the clock gate itself. The leaf is fed through a buffer of
+  its own from a higher tree net, so that the pin arrives 40 +- 20 ps
+  before the registers' mean at SS and at FF, to give the macro inputs
+  their 50 ps hold. The lead shrinks at FF to about half its SS value, so
+  it is aimed at about 50 ps at SS. Port registers stay within 30 ps of
+  the mean arrival.
 
 Floorplan derivation
 --------------------
@@ -478,7 +482,9 @@ die 166.3 x 133.9 um with a 2.16 um margin.
   28.7 um wide, 143.6 um in all.
 - North row: T6 (28.7 um), level 0 (two pairs, 57.4 um, so the loop spans
   about 59 um), the target buffer (two single-port macros facing one channel,
-  45.4 um) and the bimodal macro (8.4 um), 140.0 um in all.
+  45.4 um) and the bimodal macro (8.4 um) with its own 12 um channel on
+  its pin side, 140.0 um in all. The strip that remains at the row's east
+  end is kept free of logic, but that channel is not.
 - The central band is 129.6 less 33.6 (south) and 42.0 (north), 54 um high,
   where the plan had assumed 60 um.
 - Channels came out 11.9 to 12.2 um, because each macro is moved by a few

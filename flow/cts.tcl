@@ -12,17 +12,25 @@ clock_tree_synthesis -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
 # MACRO CLOCK PINS
-# Each macro clock pin has a leaf driver of its own (for a write clock, its
-# clock gate). That driver is hooked further up the tree, at the level whose
-# arrival comes nearest the lead, so that the macro inputs get their hold.
-estimate_parasitics -placement
+# Every macro clock pin has a leaf of its own: a buffer, or for a write clock
+# its clock gate, which then drives the pin without the buffer that the tree
+# builder put behind it. The leaf is fed from a tree net higher up, chosen
+# with the sizes of the leaf and the feed so that the pin comes nearest
+# $macro_clock_lead ahead of the registers' mean at both corners. Each choice
+# is timed, because the lead shrinks at FF to about half its SS value. The
+# leaf hangs on a feed buffer beside the net's driver, so that its wire does
+# not load the tree and move the other pins. Late and early arrivals carry
+# the derate of the constraints, which is taken out so that nominal delays
+# are compared.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set macro_clock_reach 140                ;# um from a leaf to the tree net that feeds it
+set macro_clock_wire_cost 0.1            ;# ps of lead error charged per um of feed wire
+set macro_clock_slew 200                 ;# ps at a macro clock pin, late at SS
+set clock_derate {0.95 1.05}             ;# early and late, as in the constraints
 
 proc pin_of {iterm} {
   return [get_pins "[string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
-
-proc arrival_of {iterm} {
-  return [get_property [pin_of $iterm] arrival_max]
 }
 
 proc net_driver_iterm {net} {
@@ -44,59 +52,237 @@ proc clock_input {inst} {
   return ""
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc nominal_arrivals {pin} {
+  lassign $::clock_derate early late
+  return [list [expr {[get_property $pin arrival_max_rise] / $late}] [expr {[get_property $pin arrival_min_rise] / $early}]]
+}
+
+proc register_means {} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [nominal_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+    incr count
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Worst distance of either corner's lead from the target, plus a charge for
+# the feed wire, whose routed delay the estimate knows least, and for slew.
+proc lead_cost {pin distance} {
+  lassign [nominal_arrivals $pin] slow fast
+  set lead_slow [expr {$::mean_slow - $slow}]
+  set lead_fast [expr {$::mean_fast - $fast}]
+  set miss [expr {max(abs($lead_slow - $::macro_clock_lead), abs($lead_fast - $::macro_clock_lead))}]
+  set slew_excess [expr {max(0.0, [get_property $pin slew_max] - $::macro_clock_slew)}]
+  return [list [expr {$miss + $::macro_clock_wire_cost * $distance + 10.0 * $slew_excess}] $lead_slow $lead_fast]
+}
+
+proc distance_um {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  return [microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]
+}
+
+# Moves the feed beside the driver of a tree net, on that net.
+proc feed_from {feed net driver} {
+  set input [clock_input $feed]
+  $input disconnect
+  $input connect $net
+  lassign [$driver getLocation] x y
+  $feed setLocation $x $y
+  estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+lassign [register_means] mean_slow mean_fast
+
+# Nets of the ungated tree that feed no macro, with their drivers
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*clk_core [$inst getName]]} {
+    continue
+  }
+  set output [output_of $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set macro_leaf 0
+  foreach sink [[$output getNet] getITerms] {
+    set macro_leaf [expr {$macro_leaf || [[[$sink getInst] getMaster] isBlock]}]
+  }
+  if {!$macro_leaf} {
+    lappend tree_nets [list [$output getNet] $inst]
+  }
+}
+
+# Leaf and feed sizes, in RVT and LVT for finer steps
+set buffer_masters {}
+set gate_masters {}
+foreach vt {R L} {
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    lappend buffer_masters [$db findMaster BUFx${size}_ASAP7_75t_$vt]
+  }
+  foreach size {1 2 3 4 5} {
+    lappend gate_masters [$db findMaster ICGx${size}_ASAP7_75t_$vt]
+  }
+}
+set feed_default [$db findMaster BUFx4f_ASAP7_75t_R]
+set feed_trials [list $feed_default [$db findMaster BUFx12f_ASAP7_75t_R] [$db findMaster BUFx24_ASAP7_75t_R]]
+if {"NULL" in [concat $buffer_masters $gate_masters $feed_trials]} {
+  stage_fail "a leaf size is missing from the libraries"
+}
+
 set lead_report [open $out/macro_clock_lead.rpt w]
+puts $lead_report [format "register mean SS %.1f FF %.1f" $mean_slow $mean_fast]
+set fed {}
 foreach macro [macro_insts] {
   foreach pin_name {rclk clk wclk} {
     set pin [$macro findITerm $pin_name]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       continue
     }
+    set sta_pin [pin_of $pin]
+    lassign [register_means] mean_slow mean_fast
+    lassign [lead_cost $sta_pin 0] before_cost before_slow before_fast
     set leaf [net_driver_iterm [$pin getNet]]
-    if {$leaf eq ""} {
-      continue
+    if {$leaf eq "" || [llength [[$pin getNet] getITerms]] != 2} {
+      stage_fail "[$macro getName]/$pin_name has no leaf of its own"
     }
-    # Behind a write gate the gate itself is the leaf to move.
-    set leaf_inst [$leaf getInst]
-    if {$pin_name eq "wclk" && ![string match ICG* [[$leaf_inst getMaster] getName]]} {
-      set gate [net_driver_iterm [[clock_input $leaf_inst] getNet]]
-      if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
-        continue
-      }
-      set leaf_inst [$gate getInst]
-    }
-    set leaf_input [clock_input $leaf_inst]
-    set pin_arrival [arrival_of $pin]
-    set leaf_delay [expr {$pin_arrival - [arrival_of $leaf_input]}]
-    set target [expr {$pin_arrival - $macro_clock_lead}]
+    set leaf [$leaf getInst]
 
-    # Walk up the tree and keep the level nearest the target.
-    set best_net [$leaf_input getNet]
-    set best_error [expr {abs($pin_arrival - $target)}]
-    set net $best_net
-    for {set level 0} {$level < 6} {incr level} {
-      set driver [net_driver_iterm $net]
-      if {$driver eq ""} {
-        break
+    if {$pin_name eq "wclk" && ![string match ICG* [[$leaf getMaster] getName]]} {
+      set gate [net_driver_iterm [[clock_input $leaf] getNet]]
+      if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]
+          || [llength [[$gate getNet] getITerms]] != 2} {
+        stage_fail "[$macro getName]/wclk is not behind a clock gate of its own"
       }
-      set up [clock_input [$driver getInst]]
-      if {$up eq "" || [$up getNet] eq "NULL"} {
-        break
-      }
-      set net [$up getNet]
-      set error [expr {abs([arrival_of $up] + $leaf_delay - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best_net $net
+      set buffer_net [$pin getNet]
+      $pin disconnect
+      $pin connect [$gate getNet]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $buffer_net
+      set leaf [$gate getInst]
+    }
+    set leaf_masters [expr {[string match ICG* [[$leaf getMaster] getName]] ? $gate_masters : $buffer_masters}]
+
+    # The leaf stands beside the pin, outside the macro's keep-out, so that
+    # its own wire is short. The legalizer finds it a site later.
+    set pin_box [$pin getBBox]
+    set macro_box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 0.5}]]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - $gap - [[$leaf getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $gap}]
+    }
+    $leaf setLocation $x [expr {[$pin_box yMin] - [[$leaf getMaster] getHeight] / 2}]
+
+    set feed_name macro_clock_feed_[llength $fed]
+    set feed [odb::dbInst_create $block $feed_default $feed_name]
+    set feed_net [odb::dbNet_create $block ${feed_name}_net]
+    $feed_net setSigType CLOCK
+    [output_of $feed] connect $feed_net
+    [clock_input $leaf] disconnect
+    [clock_input $leaf] connect $feed_net
+    $feed setPlacementStatus PLACED
+
+    # Tree net first, at the default sizes, then the leaf's size on the
+    # best few, then the feed's size.
+    set tried {}
+    foreach entry $tree_nets {
+      lassign $entry net driver
+      set distance [distance_um $leaf $driver]
+      if {$distance <= $macro_clock_reach} {
+        feed_from $feed $net $driver
+        foreach feed_master $feed_trials {
+          $feed swapMaster $feed_master
+          lappend tried [concat [lead_cost $sta_pin $distance] [list $net $driver [$leaf getMaster] $feed_master]]
+        }
       }
     }
-    if {$best_net ne [$leaf_input getNet]} {
-      $leaf_input disconnect
-      $leaf_input connect $best_net
+    set ranked [lsort -real -index 0 $tried]
+    set best [lindex $ranked 0]
+    foreach candidate [lrange $ranked 0 7] {
+      lassign $candidate cost lead_slow lead_fast net driver leaf_master feed_master
+      feed_from $feed $net $driver
+      $feed swapMaster $feed_master
+      foreach master $leaf_masters {
+        $leaf swapMaster $master
+        set result [concat [lead_cost $sta_pin [distance_um $leaf $driver]] [list $net $driver $master $feed_master]]
+        if {[lindex $result 0] < [lindex $best 0]} {
+          set best $result
+        }
+      }
     }
-    puts $lead_report [format "%s/%s %.1f -> net %s" [$macro getName] $pin_name $pin_arrival [$best_net getName]]
+    lassign $best cost lead_slow lead_fast net driver leaf_master feed_master
+    $leaf swapMaster $leaf_master
+    $feed swapMaster $feed_master
+    feed_from $feed $net $driver
+    lappend fed [list $sta_pin $leaf $leaf_masters $feed $driver]
+    puts $lead_report [format "%s/%s lead SS %.1f FF %.1f -> %.1f %.1f, %s %s from %s through %s" \
+      [$macro getName] $pin_name $before_slow $before_fast $lead_slow $lead_fast [$leaf getName] \
+      [$leaf_master getName] [$net getName] $feed_name]
   }
 }
+
+# Sizes again, leaf and feed, once every pin hangs on its net
+foreach entry $fed {
+  lassign $entry sta_pin leaf leaf_masters feed driver
+  set distance [distance_um $leaf $driver]
+  lassign [register_means] mean_slow mean_fast
+  set best [concat [lead_cost $sta_pin $distance] [list [$leaf getMaster] [$feed getMaster]]]
+  foreach feed_master $buffer_masters {
+    $feed swapMaster $feed_master
+    foreach leaf_master $leaf_masters {
+      $leaf swapMaster $leaf_master
+      set result [concat [lead_cost $sta_pin $distance] [list $leaf_master $feed_master]]
+      if {[lindex $result 0] < [lindex $best 0]} {
+        set best $result
+      }
+    }
+  }
+  lassign $best cost lead_slow lead_fast leaf_master feed_master
+  $leaf swapMaster $leaf_master
+  $feed swapMaster $feed_master
+  puts $lead_report [format "%s sized: lead SS %.1f FF %.1f, leaf %s, feed %s %s" [get_full_name $sta_pin] \
+    $lead_slow $lead_fast [$leaf_master getName] [$feed getName] [$feed_master getName]]
+}
 close $lead_report
+
+# Tree buffers whose only load was a moved leaf are removed.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*clk_core [$inst getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output ne "" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] == 1} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
 estimate_parasitics -placement
 
 # Port budgets follow the tree, so the constraints are read again now.
@@ -113,6 +299,22 @@ repair_timing -hold -hold_margin $hold_margin
 repair_test_enable
 detailed_placement
 check_placement -verbose
+
+# Leads once repaired and legalized
+estimate_parasitics -placement
+lassign [register_means] mean_slow mean_fast
+set lead_report [open $out/macro_clock_lead.rpt a]
+puts $lead_report [format "after repair, register mean SS %.1f FF %.1f" $mean_slow $mean_fast]
+foreach macro [macro_insts] {
+  foreach pin_name {rclk clk wclk} {
+    set pin [$macro findITerm $pin_name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lassign [lead_cost [pin_of $pin] 0] cost lead_slow lead_fast
+      puts $lead_report [format "%s/%s lead SS %.1f FF %.1f" [$macro getName] $pin_name $lead_slow $lead_fast]
+    }
+  }
+}
+close $lead_report
 
 write_db $out/$design.odb
 write_def $out/$design.def

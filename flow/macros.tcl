@@ -103,8 +103,9 @@ foreach {row units} $macro_rows {
     set unit_x0 [microns [[[$block findInst [lindex $members 0 0]] getBBox] xMin]]
     lappend keepouts [list $row $gap_start $unit_x0 [expr {max($previous_height, $tallest)}]]
     set previous_height $tallest
+    # A unit's own channel after its last macro (the bimodal's) stays open.
     set last [$block findInst [lindex $members end 0]]
-    set gap_start [microns [[$last getBBox] xMax]]
+    set gap_start [expr {max([microns [[$last getBBox] xMax]], $shift + $unit_end)}]
     if {$unit_number == [llength $layout]} {
       lappend keepouts [list $row $gap_start $core_x1 $tallest]
     }

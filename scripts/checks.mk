@@ -10,9 +10,10 @@ SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
-CLOCK_STAGE ?= cts
-CLOCK_DEF ?= $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def
-CLOCK_SPEF ?=
+# Clock arrivals are judged on the routed layout with sign-off's extraction
+# of each corner, which a whole sign-off run leaves behind.
+CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 TARGETS_LIMITS ?=
 
 .PHONY: checks checks-bad reset-xcheck reset-xcheck-synth reset-xcheck-bad scan-shift scan-shift-bad \
@@ -94,7 +95,7 @@ targets-clock: targets-clock-ss targets-clock-ff
 targets-clock-ss targets-clock-ff: targets-clock-%:
 	@mkdir -p $(CHECKS)/targets
 	$(call measure,clock,$(CHECKS)/targets/clock_$*.log,\
-	  CLOCK_DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SDC_FILE=$(SDC) CORNER=$*)
+	  CLOCK_DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_DIR)/$(shell echo $* | tr a-z A-Z).spef SDC_FILE=$(SDC) CORNER=$*)
 
 # A layout with half its cells in SLVT must fail the share.
 targets-bad:

@@ -181,7 +181,11 @@ switch $group {
     set ::clock_tree_built 1
     read_sdc $sdc
     source $platform_dir/setRC.tcl
-    if {[info exists ::env(SPEF)] && [file isfile $::env(SPEF)]} {
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+      if {![file isfile $::env(SPEF)]} {
+        puts "FAIL: no parasitics at $::env(SPEF)"
+        exit 1
+      }
       read_spef $::env(SPEF)
       record "parasitics: $::env(SPEF)"
     } else {
