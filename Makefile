@@ -19,7 +19,7 @@ STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
-  check-floorplan-bad test-check-floorplan clean FORCE
+  check-floorplan-bad test-check-floorplan check-pin-table-bad integration-readback clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
@@ -110,23 +110,122 @@ signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds
 	exit $$status
 
 # HAND-OFF
-# Layout, abstract, timing views at SS and FF, netlist, parasitics,
-# constraints and pin order of the first stepping.
-HANDOFF := $(BUILD)/handoff
-handoff: $(HANDOFF)/$(DESIGN)_fast.lib
+# Views of both steppings, each from its own routed database and at its own
+# period, into build/STEPPING/handoff/ with a manifest. Each step has a
+# content stamp, and a record of the files it wrote and the tree it ran in.
+STEPPINGS := $(DESIGN) $(DESIGN)_eco
+PERIOD_$(DESIGN) := 1066.7
+PERIOD_$(DESIGN)_eco := 1025.6
+HANDOFF_FLOW := $(FLOW_COMMON) flow/handoff.tcl
+HANDOFF_STEPS := abstract constraints slow fast copy pins
+handoff_records = $(foreach step,$(HANDOFF_STEPS),$(STAMPS)/handoff_$(step)_$(1).files)
 
-$(STAMPS)/handoff.sha: $(ROUTE)/$(DESIGN).gds $(SDC) $(FLOW_COMMON) flow/handoff.tcl
-$(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff.sha
-	@mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SDC) > $(HANDOFF)/$(DESIGN).views.sdc
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/abstract.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=abstract HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb)
-	cp $(ROUTE)/$(DESIGN).gds $(ROUTE)/$(DESIGN).v $(FLOORPLAN)/pin_order.csv constraints/$(DESIGN).*.sdc $(HANDOFF)/
+# $(call handoff_stamp,DATABASE FILES,SETTINGS)
+define handoff_stamp
+@for file in $(1); do test -f $$file || { echo "FAIL: no $$file (make gds, make eco)"; exit 1; }; done
+@mkdir -p $(@D)
+@{ sha256sum $(1) $(filter-out FORCE,$^); echo "$(2)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
-$(HANDOFF)/$(DESIGN)_slow.lib: $(HANDOFF)/$(DESIGN).spef
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/slow.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb SDC_FILE=$(HANDOFF)/$(DESIGN).views.sdc)
+# $(call handoff_record,STEPPING,STEP,FILES)
+handoff_record = commit=$$(git describe --always --dirty) && \
+  for file in $(3); do echo "$$file,$(2),$$commit"; done > $(STAMPS)/handoff_$(2)_$(1).files
 
-$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
-	$(call layout,flow/handoff.tcl,$(HANDOFF)/fast.log,STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=fast HANDOFF_ODB=$(ROUTE)/$(DESIGN).odb SDC_FILE=$(HANDOFF)/$(DESIGN).views.sdc)
+# The ECO pins are frozen, so both steppings must give one pin table.
+handoff: $(STEPPINGS:%=build/%/handoff/MANIFEST.csv)
+	cmp build/$(DESIGN)/handoff/pin_order.csv build/$(DESIGN)_eco/handoff/pin_order.csv || \
+	  { echo "FAIL: the steppings' pin tables differ"; exit 1; }
+
+# Abstract and parasitics
+$(STEPPINGS:%=$(STAMPS)/handoff_abstract_%.sha): $(STAMPS)/handoff_abstract_%.sha: build/%/final/$(DESIGN).odb $(HANDOFF_FLOW) FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).odb)
+$(STEPPINGS:%=build/%/handoff/$(DESIGN).spef): build/%/handoff/$(DESIGN).spef: $(STAMPS)/handoff_abstract_%.sha
+	@mkdir -p $(@D)
+	$(call layout,flow/handoff.tcl,$(@D)/abstract.log,STAGE_OUT=$(@D) HANDOFF_STEP=abstract \
+	  HANDOFF_ODB=build/$*/final/$(DESIGN).odb)
+	$(call handoff_record,$*,abstract,$(DESIGN).lef $(DESIGN).spef abstract.log)
+
+# Constraints
+$(STEPPINGS:%=$(STAMPS)/handoff_constraints_%.sha): $(STAMPS)/handoff_constraints_%.sha: build/%/final/$(DESIGN).odb build/%/handoff/$(DESIGN).spef \
+  constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(HANDOFF_FLOW) FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).odb,CORE_PERIOD $(PERIOD_$*))
+$(STEPPINGS:%=build/%/handoff/$(DESIGN).views.sdc): build/%/handoff/$(DESIGN).views.sdc: $(STAMPS)/handoff_constraints_%.sha
+	$(call layout,flow/handoff.tcl,$(@D)/constraints_func.log,STAGE_OUT=$(@D) HANDOFF_STEP=constraints \
+	  HANDOFF_ODB=build/$*/final/$(DESIGN).odb HANDOFF_PERIOD=$(PERIOD_$*) SDC_FILE=constraints/$(DESIGN).func.sdc \
+	  SDC_OUT=$(@D)/$(DESIGN).func.sdc VIEWS_SDC_OUT=$@)
+	$(call layout,flow/handoff.tcl,$(@D)/constraints_shift.log,STAGE_OUT=$(@D) HANDOFF_STEP=constraints \
+	  HANDOFF_ODB=build/$*/final/$(DESIGN).odb SDC_FILE=constraints/$(DESIGN).shift.sdc \
+	  SDC_OUT=$(@D)/$(DESIGN).shift.sdc)
+	$(call handoff_record,$*,constraints,$(DESIGN).func.sdc $(DESIGN).shift.sdc $(DESIGN).views.sdc \
+	  constraints_func.log constraints_shift.log)
+
+# Timing views
+$(STEPPINGS:%=$(STAMPS)/handoff_slow_%.sha): $(STAMPS)/handoff_slow_%.sha: build/%/final/$(DESIGN).odb build/%/handoff/$(DESIGN).spef \
+  build/%/handoff/$(DESIGN).views.sdc $(HANDOFF_FLOW) FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).odb)
+$(STEPPINGS:%=build/%/handoff/$(DESIGN)_slow.lib): build/%/handoff/$(DESIGN)_slow.lib: $(STAMPS)/handoff_slow_%.sha
+	$(call layout,flow/handoff.tcl,$(@D)/slow.log,STAGE_OUT=$(@D) HANDOFF_STEP=slow \
+	  HANDOFF_ODB=build/$*/final/$(DESIGN).odb SDC_FILE=$(@D)/$(DESIGN).views.sdc)
+	$(call handoff_record,$*,slow,$(DESIGN)_slow.lib slow.log)
+
+$(STEPPINGS:%=$(STAMPS)/handoff_fast_%.sha): $(STAMPS)/handoff_fast_%.sha: build/%/final/$(DESIGN).odb build/%/handoff/$(DESIGN).spef \
+  build/%/handoff/$(DESIGN).views.sdc $(HANDOFF_FLOW) FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).odb)
+$(STEPPINGS:%=build/%/handoff/$(DESIGN)_fast.lib): build/%/handoff/$(DESIGN)_fast.lib: $(STAMPS)/handoff_fast_%.sha
+	$(call layout,flow/handoff.tcl,$(@D)/fast.log,STAGE_OUT=$(@D) HANDOFF_STEP=fast \
+	  HANDOFF_ODB=build/$*/final/$(DESIGN).odb SDC_FILE=$(@D)/$(DESIGN).views.sdc)
+	$(call handoff_record,$*,fast,$(DESIGN)_fast.lib fast.log)
+
+# Layout and netlist
+$(STEPPINGS:%=$(STAMPS)/handoff_copy_%.sha): $(STAMPS)/handoff_copy_%.sha: build/%/final/$(DESIGN).gds FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).gds build/$*/final/$(DESIGN).v)
+$(STEPPINGS:%=build/%/handoff/$(DESIGN).gds): build/%/handoff/$(DESIGN).gds: $(STAMPS)/handoff_copy_%.sha
+	@mkdir -p $(@D)
+	cp build/$*/final/$(DESIGN).gds build/$*/final/$(DESIGN).v $(@D)/
+	$(call handoff_record,$*,copy,$(DESIGN).gds $(DESIGN).v)
+
+# Pin table
+$(STEPPINGS:%=$(STAMPS)/handoff_pins_%.sha): $(STAMPS)/handoff_pins_%.sha: build/%/final/$(DESIGN).odb scripts/pin_table.py FORCE
+	$(call handoff_stamp,build/$*/final/$(DESIGN).def)
+$(STEPPINGS:%=build/%/handoff/pin_order.csv): build/%/handoff/pin_order.csv: $(STAMPS)/handoff_pins_%.sha
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py build/$*/final/$(DESIGN).def --csv $@
+	$(call handoff_record,$*,pins,pin_order.csv)
+
+# Manifest
+# Every file of the folder must come from a step. readback/ is written by
+# make integration-readback and is no part of the hand-off.
+$(STEPPINGS:%=build/%/handoff/MANIFEST.csv): build/%/handoff/MANIFEST.csv: build/%/handoff/$(DESIGN).spef \
+  build/%/handoff/$(DESIGN).views.sdc build/%/handoff/$(DESIGN)_slow.lib build/%/handoff/$(DESIGN)_fast.lib \
+  build/%/handoff/$(DESIGN).gds build/%/handoff/pin_order.csv
+	echo "file,step,commit,bytes,sha256" > $@.new
+	cat $(call handoff_records,$*) | while IFS=, read -r file step commit; do \
+	  echo "$$file,$$step,$$commit,$$(stat -c %s $(@D)/$$file),$$(sha256sum < $(@D)/$$file | cut -d' ' -f1)"; \
+	done >> $@.new
+	diff <(tail -n +2 $@.new | cut -d, -f1 | sort) \
+	  <(find $(@D) -path $(@D)/readback -prune -o -type f ! -name 'MANIFEST.csv*' -printf '%P\n' | sort) || \
+	  { rm $@.new; echo "FAIL: the files of $(@D) and the steps' records differ (above)"; exit 1; }
+	mv $@.new $@
+
+# Pin table on a DEF whose upd_ready has no layer; the script must refuse it.
+check-pin-table-bad:
+	@mkdir -p $(BUILD)
+	! python3 scripts/pin_table.py tests/cases/pin_without_layer/$(DESIGN).def.gz > $(BUILD)/test_pin_table.log 2>&1
+	grep -q "pin upd_ready has no LAYER" $(BUILD)/test_pin_table.log
+
+# Integration read-back
+# The block's LEF and Liberty read into a small top as the integrator would,
+# placed and timed at each stepping's period. A run for runs/, not a check.
+.PHONY: $(STEPPINGS:%=integration-readback-%)
+integration-readback: handoff $(STEPPINGS:%=integration-readback-%)
+
+$(STEPPINGS:%=integration-readback-%): integration-readback-%: build/%/handoff/MANIFEST.csv
+	@mkdir -p build/$*/handoff/readback
+	$(call layout,tests/cases/integration_top/readback.tcl,build/$*/handoff/readback/readback.log,\
+	  HANDOFF_DIR=build/$*/handoff READBACK_OUT=build/$*/handoff/readback CORE_PERIOD=$(PERIOD_$*))
+	awk '/^LEF BEGIN/ {on = 1} /^LEF END/ {on = 0} on && /WARNING|ERROR/ {print; bad = 1} END {exit bad}' \
+	  build/$*/handoff/readback/readback.log || { echo "FAIL: the block's LEF did not read cleanly"; exit 1; }
 
 # TIMING ECO
 # The second stepping at 975 MHz, a script on the routed database above.
