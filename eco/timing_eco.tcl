@@ -21,6 +21,7 @@ report_tns -digits 1 >> $out/before.rpt
 
 set block [ord::get_db_block]
 set start_masters [dict create]
+set start_places [dict create]
 set start_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set start_masters [$inst getName] [$master getName]
+  dict set start_places [$inst getName] [$inst getLocation]
   incr start_cells
 }
 
@@ -64,10 +66,15 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED INSTANCES
+# One line a changed instance: added, resized (threshold swaps included) or
+# moved, with its master before and after.
 set resized 0
 set added 0
+set moved 0
 set slvt 0
 set end_cells 0
+set change_list [open $out/eco_changes.csv w]
+puts $change_list "instance,action,master_before,master_after"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [string match FILLER* $master]} {
@@ -80,15 +87,22 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_masters $name]} {
     incr added
+    puts $change_list "$name,added,,$master"
   } elseif {[dict get $start_masters $name] ne $master} {
     incr resized
+    puts $change_list "$name,resized,[dict get $start_masters $name],$master"
+  } elseif {[dict get $start_places $name] ne [$inst getLocation]} {
+    incr moved
+    puts $change_list "$name,moved,$master,$master"
   }
 }
+close $change_list
 set changes [open $out/eco_changes.rpt w]
 puts $changes "start_cells $start_cells"
 puts $changes "resized $resized"
 puts $changes "added $added"
-puts $changes [format "changed_share_pct %.2f (at most 3)" [expr {100.0 * ($resized + $added) / $start_cells}]]
+puts $changes "moved $moved"
+puts $changes [format "changed_share_pct %.2f (at most 3)" [expr {100.0 * ($resized + $added + $moved) / $start_cells}]]
 puts $changes [format "slvt_share_pct %.2f (at most 28)" [expr {100.0 * $slvt / $end_cells}]]
 close $changes
 
