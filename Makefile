@@ -100,13 +100,16 @@ $(STAMPS)/route_picture.sha: $(ROUTE)/$(DESIGN).odb flow/picture.tcl
 $(ROUTE)/$(DESIGN).png: $(STAMPS)/route_picture.sha
 	PICTURE_RESOLUTION=0.3 $(call picture,$(ROUTE)/$(DESIGN).def,$@,$(ROUTE)/picture.log)
 
-# Sign-off of both steppings, one after the other, then the project's own
-# checks; each runs even when an earlier one fails.
+# Sign-off of both steppings, one after the other, each recorded in
+# runs/signoff.csv, then the project's own checks; each runs even when an
+# earlier one fails.
 signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
 # HAND-OFF

@@ -16,11 +16,17 @@ CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 TARGETS_LIMITS ?=
 
-.PHONY: checks checks-bad reset-xcheck reset-xcheck-synth reset-xcheck-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-eco checks-bad reset-xcheck reset-xcheck-synth reset-xcheck-bad scan-shift scan-shift-bad \
   scan-shift-bad-gates targets targets-utilization targets-slvt targets-clock targets-clock-ss targets-clock-ff \
   targets-bad
 
 checks: reset-xcheck reset-xcheck-synth scan-shift targets
+
+# The ECO stepping's own targets, on its layout and sign-off extraction
+checks-eco:
+	$(MAKE) targets-slvt targets-clock FINAL_DEF=build/$(DESIGN)_eco/final/$(DESIGN).def \
+	  CLOCK_DEF=build/$(DESIGN)_eco/final/$(DESIGN).def CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_eco/parasitics \
+	  CHECKS=build/$(DESIGN)_eco/checks
 checks-bad: reset-xcheck-bad scan-shift-bad scan-shift-bad-gates targets-bad
 
 # RESET X CHECK

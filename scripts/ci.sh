@@ -27,6 +27,7 @@ run_step equivalence make equivalence
 run_step early signoff run signoff/conwy_bpu.toml --early build/conwy_bpu/place/conwy_bpu.gpl.def --out build/ci/signoff_early
 run_step floorplan make check-floorplan
 run_step floorplan_bad_input make check-floorplan-bad
+run_step pin_table_bad_input make check-pin-table-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
