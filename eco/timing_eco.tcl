@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The clock tree is frozen, so its nets are left alone. Hold is repaired to
-# zero only: the base flow's 10 ps margin put in 880 buffers here, 2.2% of
-# the cells, for two endpoints that already met.
+# The clock tree is frozen, so its nets are left alone. Hold is repaired only
+# where it fails. The base flow's 10 ps margin put in 880 buffers here, and a
+# margin of 0 still pads endpoints that meet narrowly (94 buffers, whose
+# write-data nets over the register files' pins then routed with 22
+# violations), so the margin is just under 0.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     set_dont_touch [get_nets [$net getName]]
@@ -47,7 +49,7 @@ global_route
 global_route -start_incremental
 remove_fillers
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin -0.5
 
 # LEGALIZE
 # Cells that kept their master are locked, so only new and resized cells move.
@@ -123,6 +125,29 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+# Violations left at walled-in pins over the macros do not move in a further
+# call. The nets that they name lose their wires and are routed again.
+set round 1
+while {[detailed_route_num_drvs] > 0 && $round < 4} {
+  file copy -force $out/route_drc.rpt $out/route_drc_round$round.rpt
+  set report [open $out/route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  incr round
+}
+if {[detailed_route_num_drvs] > 0} {
+  stage_fail "[detailed_route_num_drvs] router violations left after $round rounds"
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
