@@ -87,11 +87,13 @@ flow run that covers it.
        buffer by about 45 ps at SS, so port registers leave the 30 ps window
        and the macros lose their lead.
      - medium
-     - Macro clock pins are sinks of the same tree run, each with its own
-       leaf driver and an insertion target about 40 ps early.
-     - run record 02 (read clocks lead by about 42 ps), sign-off
-       ``clocks``, own targets script (write clocks behind their gates still
-       arrive late, open)
+     - Macro clock pins are sinks of the same tree run. Each has its own
+       leaf beside the pin, fed through a buffer of its own from a higher
+       tree net, so that it arrives 40 +- 20 ps before the registers' mean
+       at SS and FF.
+     - run record 06 (36 pins 40.8 to 55.3 ps early at SS, 25.6 to 39.3
+       at FF), own targets script (``macro_clock_pins``), sign-off
+       ``clocks``
    * - R10
      - A 4-bit slot index has constant or unread bits at depth 8 or less and
        codes with no slot at depth 12.

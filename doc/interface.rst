@@ -39,7 +39,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 937.5 MHz
+     - core clock, 937.5 MHz (975 MHz in the second stepping)
    * - ``rst_core_n``
      - in
      - 1
