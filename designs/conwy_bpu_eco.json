@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=sustained"
     ]
   },
   "spec": "doc/specification.rst",
@@ -84,7 +85,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_blocks_per_kcycle",
+    "figure": "bench_sustained_blocks_per_kcycle",
     "claimed": null
   },
   "lineage": {
