@@ -1,20 +1,40 @@
 Conwy-BPU integration notes
 ===========================
 
-Conwy-BPU is delivered as one hardened block, ``conwy_bpu``, for each of the
-four performance cores. The core places it between the back end on its west
-side and the fetch target queue on its east side. These notes give what the
+Conwy-BPU is delivered as one hardened block, ``conwy_bpu``, 166.32 x
+133.92 um, with four instances on the chip, one in each performance core.
+The core places it between the back end on its west side and the fetch
+target queue on its east side, with the register port's bus to the north
+and the clock, reset and scan pins to the south. Two steppings are
+delivered: the first at 937.5 MHz from the frozen RTL and flow, and the
+second at 975 MHz, made by a timing ECO on the first's routed database with
+the same pins, outline, clock tree and power grid. These notes give what the
 core's integrator needs beyond the interface note (Conwy-BPU interface).
+Every figure below names the run that gave it. Figures that rest on the
+SRAM macros' typical-only views are estimates and are marked so.
+
+Placement
+---------
+
+- Orientation R0, or MX (mirrored about the horizontal axis, which swaps
+  the north and south pin edges). Any orientation that moves the west pins
+  to the east would cross the back end's and the queue's buses, and R90 and
+  R270 put the rows across the core's rows. Only R0 has been placed and
+  timed at a level above (run 08).
+- Keep other cells at least 2.16 um from the block's edge, the block's own
+  margin around its core, so that the pins on M4 to M7 can be reached
+  straight from their edge.
+- Route nothing of the parent over the block: it uses M1 to M7 for signals
+  and M8 and M9 for its supply straps.
 
 Views
 -----
 
 ``make handoff`` writes the views of both steppings, each from its own routed
 database, into ``build/conwy_bpu/handoff/`` (937.5 MHz) and
-``build/conwy_bpu_eco/handoff/`` (975 MHz). It takes the databases that
-``make gds`` and ``make eco`` leave in ``build/conwy_bpu/final/`` and
-``build/conwy_bpu_eco/final/`` as they are and never rebuilds them. A step
-runs again only when the content of one of its inputs changes.
+``build/conwy_bpu_eco/handoff/`` (975 MHz). It builds the databases of
+``make gds`` and ``make eco`` first where they are missing or stale, and a
+step runs again only when the content of one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -241,20 +261,235 @@ from the routed DEF, and the table with one row for each bit is
      - 93.840 to 162.192
      - 0.120
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk_core`` enters at the centre of the south edge and must be the core's
-  clock at 937.5 MHz (975 MHz for the second stepping). ``clk_cfg`` enters on
-  the north edge at 100 MHz and has no phase relation to ``clk_core``.
-- Both clocks must run during any reset. Each reset must be held low for at
-  least 4 cycles of its own clock. A reset of one domain alone is allowed,
-  and its effect on the other side is given in the specification (section
-  "Clocks, resets and modes").
-- For 256 cycles after ``rst_core_n`` is released the unit sweeps its
-  tables. The back end may send one redirect during that time, and it is
-  applied at the end of the sweep. No prediction is made before the first
-  redirect, which gives the start pc.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - relation
+   * - ``clk_core``
+     - south edge, centre
+     - 937.5 MHz (1066.7 ps), one eighth of the LPDDR5X-7500 data rate; 975 MHz (1025.6 ps) in the second stepping
+     - the core's clock, the same clock as the back end's and the queue's registers
+   * - ``clk_cfg``
+     - north edge, west end
+     - 100 MHz (10 ns)
+     - asynchronous to ``clk_core``; every crossing is inside the block
+
+Both clocks enter the block's own trees. The port budgets below are counted
+from the block's mean register clock arrival, so the parent's registers at
+each interface must be clocked at that arrival: the core's tree must deliver
+its clock to the back end and the queue as late as the block's insertion
+delay after ``clk_core`` reaches the pin. The Liberty views carry that
+delay on the clock pins. Figures from the sign-off run of run 09 (first
+stepping) and the own targets script on that layout with sign-off's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk_core`` insertion, mean over 8,598 registers
+     - 279 ps
+     - 151 ps
+   * - ``clk_cfg`` insertion, mean over 77 registers
+     - 135 ps
+     - 72 ps
+   * - ``clk_core`` skew over all registers (sign-off)
+     - 33 ps
+     -
+   * - west port registers, farthest from the mean
+     - 8.5 ps
+     - 10.6 ps
+   * - east port registers, farthest from the mean
+     - 10.8 ps
+     - 6.7 ps
+   * - register port (``clk_cfg``), farthest from the mean
+     - 2.8 ps
+     - 2.1 ps
+
+The ECO keeps the clock tree, and the ECO stepping's port registers measure
+within 0.3 ps of these.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released inside the block
+through a two-flop synchronizer of its own clock. Each must be held low for
+at least 4 cycles of its own clock (4 x 1066.7 ps or 4 x 1025.6 ps for
+``rst_core_n``, 40 ns for ``rst_cfg_n``), with both clocks running. A reset
+of one domain alone is allowed, and its effect on the other side is given
+in the specification (section "Clocks, resets and modes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - while its domain is in reset
+   * - ``upd_ready``
+     - low from the fall of ``rst_core_n``, and low for the 256 cycles of
+       the table sweep after release
+   * - ``rdr_valid``, ``rdr_data``
+     - ignored in reset. During the sweep the last redirect is kept and
+       applied at its end, and no prediction is made before the first
+       redirect, which gives the start pc
+   * - ``upd_valid``, ``upd_data``
+     - not accepted, since ``upd_ready`` is low
+   * - ``pred_valid``
+     - low from the fall of ``rst_core_n``. The east queue is emptied
+   * - ``pred_data``
+     - not valid
+   * - ``pred_ready``
+     - ignored
+   * - ``cfg_ack``
+     - low from the fall of ``rst_cfg_n``, and the request is dropped
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ignored in a ``clk_cfg`` reset. A request that meets a core reset
+       waits for the sweep and is then performed
+   * - ``cfg_rdata``
+     - not valid
+   * - ``scan_out``
+     - follows the chains, since scan flops have no reset
+
+Port budgets
+------------
+
+Each budget is the share of the period left outside the block, counted from
+the block's mean register clock arrival, at the slow corner. Minimum delays
+are 0 outside, so hold at the parent's registers must be met by the
+parent's own clock and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, share
+     - outside at 1066.7 ps
+     - outside at 1025.6 ps
+   * - ``upd_*``, ``rdr_*`` (in), ``upd_ready`` (out)
+     - ``clk_core``
+     - 50%
+     - 533.4 ps
+     - 512.8 ps
+   * - ``pred_ready`` (in), ``pred_valid``, ``pred_data`` (out)
+     - ``clk_core``
+     - 40%
+     - 426.7 ps
+     - 410.2 ps
+   * - ``cfg_*`` in and out
+     - ``clk_cfg``
+     - 45%
+     - 4,500 ps
+     - 4,500 ps
+   * - ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out`` in mission mode
+     - ``clk_core``
+     - 50%
+     - 533.4 ps
+     - 512.8 ps
+
+Each input goes straight to a flop near its pin, and each output comes
+straight from one, so the block's own share is met with room to spare (run
+08 timed one path of each interface at the level above).
+
+Scan
+----
+
+Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+``scan_mode`` is the test enable of every clock gate and holds the reset
+synchronizers' outputs inactive. Every port has a budget of 50% of the
+10 ns shift period outside. The ASAP7 scan flop has only an inverted output,
+so the value at a chain output is inverted once for each flop it has
+passed. Chain lengths from the floorplan check of run 09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops
+   * - 0 to 13
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk_core``
+     - 537 each
+   * - 14, 15
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk_core``
+     - 538 each
+   * - 16
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - ``clk_cfg``
+     - 73
+
+Supply and static IR drop
+-------------------------
+
+The supply pins are the straps of ``VDD`` and ``VSS`` on M8 and M9, 1.6 um
+wide at a pitch of 10.8 um for each net (offset 4.0 um), over the whole
+block. The block's grid below them is M1 rails, M2 followers, M5, M6 and M7
+straps, and M5 straps at 2.16 um over each macro. The parent's grid must
+feed every M9 strap along its length, from the bumps or pads above, so
+that each strap sits at the supply as sign-off assumes.
+
+The specification's 3% static drop on each rail is shared between the
+levels, since their drops add. The block uses what its sign-off measured,
+with every strap held at the supply, and the rest is the share of the
+chip's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - block's drop (run 09)
+     - left to the chip's grid
+   * - 937.5 MHz
+     - 1.32% (9.2 mV)
+     - 1.68%
+   * - 975 MHz
+     - 1.35% (9.4 mV)
+     - 1.65%
+
+Both drops are estimates, because the macros' current comes from their
+typical-only views and the limits' stated power.
+
+Power
+-----
+
+At the activity of the sustained run (one block a cycle, run 07), typical
+corner, from the sign-off runs of run 09. Every figure rests on the macros'
+typical-only views and their stated power, so all are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 937.5 MHz
+     - 975 MHz
+   * - macros, stated power (17 x 4 mW, 2 x 5 mW)
+     - 78.0 mW
+     - 78.0 mW
+   * - added by the macro views (internal power and leakage)
+     - 57.9 mW
+     - 60.1 mW
+   * - clock tree and clock gates
+     - 3.9 mW
+     - 4.1 mW
+   * - other standard cells
+     - 9.4 mW
+     - 9.7 mW
+   * - total
+     - 149.1 mW
+     - 151.9 mW
+
+The split is written by ``scripts/power_split.py`` from each run's power
+report. Leakage is 2.46 mW, almost all of it in the macro views.
 
 Back end and fetch target queue
 -------------------------------
@@ -263,24 +498,36 @@ Back end and fetch target queue
   for a cancelled block. An overridden block counts as delivered with its
   override.
 - Send a redirect or update for a block no earlier than the eighth cycle
-  after its last message was transferred.
+  after its last message was transferred. Updates returned within 9 cycles
+  keep the unit at one block a cycle on a program it has learned. At 12
+  cycles the 12 checkpoints limit it to 800 blocks per 1000 cycles (run 07).
 - The fetch target queue counts the redirects that it sends, modulo 16, and
   discards every message whose epoch differs from that count.
 - An override replaces the block that its checkpoint id names and cancels
   every younger block in the queue.
 
-Scan
-----
+The 975 MHz stepping
+--------------------
 
-There are 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-``clk_core`` and ``scan_in[16]`` to ``scan_out[16]`` on ``clk_cfg``. Shift
-runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high. The
-ASAP7 scan flop has only an inverted output, so the value at a chain output
-is inverted once for each flop it has passed.
+The second stepping is ``eco/timing_eco.tcl``, a script on the first
+stepping's routed database. ``make eco`` builds it into
+``build/conwy_bpu_eco/final/`` and ``make signoff-eco`` judges it with
+``signoff/conwy_bpu_eco.toml``, which includes the same limits, sets the
+period to 1025.6 ps and adds a ``[frozen]`` table. ``make signoff`` runs
+both sign-offs and the own checks of both steppings.
 
-Power
------
-
-The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. The block's
-static drop is budgeted at its own share of the 3% limit, so the level above
-must keep its own drop within the remainder.
+- Frozen: RTL and logic, pins and their order, outline, macros, power grid
+  and clock tree. Sign-off's ``frozen`` check compares the ECO's layout with
+  the first stepping's on each of these.
+- Allowed: resizing and threshold swaps of standard cells, and added or
+  moved buffers, on at most 3% of the standard-cell instances (sign-off goal
+  ``eco_changed_pct``), with SLVT at most 28% of the cells (own targets
+  script).
+- The script repairs setup with a 5 ps margin and hold only where it fails,
+  locks every unchanged cell during legalization, takes the wires off the
+  nets of changed cells, and routes them again incrementally. Nets that the
+  router then reports in violation lose their wires and are routed again,
+  and the stage fails if any violation is left.
+- It writes ``eco_changes.csv`` (instance, action, master before and after)
+  and ``eco_changes.rpt`` (counts and shares) into its build folder. Run 05
+  summarizes the last one.

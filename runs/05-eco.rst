@@ -66,3 +66,56 @@ and the run with the record option that followed ended::
    * - power (typical, workload)
      - 145.2 mW
      - 147.7 mW
+
+On the new base (run 09)
+------------------------
+
+The clock-tree change of run 06 gave a new base, and the ECO ran again on
+it. Its first form left 22 router violations on write-data nets over the
+register files' pins (walled-in pins that further router calls did not
+move), and its hold repair with a margin of 0 padded 94 endpoints that
+met. The script now repairs hold only where it fails, takes the wires off
+the nets that the router's report names and routes them again (one round
+closed the route), and writes a change list, ``eco_changes.csv``.
+
+From the clean-checkout run of run 09 (commit bf1c891):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first stepping, 1066.7 ps
+     - ECO, 1025.6 ps
+   * - setup slack (sign-off)
+     - +43.0 ps
+     - +16.3 ps
+   * - hold slack (sign-off)
+     - +6.1 ps
+     - +6.0 ps
+   * - before the ECO, timed at 1025.6 ps by the stage
+     -
+     - setup -4.6 ps (TNS -7.3 ps), hold +8.8 ps
+   * - changed instances (sign-off ``eco_changed_pct``)
+     -
+     - 12 resized, 2 moved, none added: 0.04% (limit 3%)
+   * - SLVT share (own targets script)
+     - 1.11%
+     - 1.13% (limit 28%)
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - IR drop
+     - 1.32%
+     - 1.35%
+   * - power at the sustained activity
+     - 149.1 mW
+     - 151.9 mW
+   * - verdict
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+
+The change list of that run has 12 resizes: five logic cells to SLVT (three
+of them also upsized), four from RVT to LVT, and three counter flops of the
+register port (``u_cfg_regs``) from SDFHx1 to SDFHx4. The stage counts no
+moved cell, comparing locations right after legalization, while sign-off
+counts 2 on the final layouts. The difference was not traced.

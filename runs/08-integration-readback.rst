@@ -177,6 +177,65 @@ is 591.3 ps at SS and 274.2 ps at FF for ``pred_valid``, 535.1 ps and
 237.6 ps for ``upd_ready``, and 308.7 ps and 135.0 ps for ``cfg_ack``, so
 the fast view carries its own corner.
 
+On the signed-off databases
+--------------------------
+
+The tables above come from the databases of 5706c75. After the clock-tree
+change of run 06, ``make handoff integration-readback`` ran again in the
+clean checkout of run 09 (commit bf1c891; the manifests name
+``bf1c891-dirty`` because that checkout's ``runs/signoff.csv`` and excerpts
+had just been rewritten by the sign-off runs). It took 41 s with two
+threads. The abstract and pin table of the two steppings are again the same
+files (SHA-256 ``3fac2353...`` and ``eaa49106...``), with 412 pins and no
+mismatch, and the LEF read without a warning. Behind the top's tree, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 937.5 MHz setup SS
+     - 937.5 MHz hold FF
+     - 975 MHz setup SS
+     - 975 MHz hold FF
+   * - west, into ``upd_valid``
+     - +721.0
+     - +67.4
+     - +680.2
+     - +67.2
+   * - west, into ``rdr_valid``
+     - +750.4
+     - +60.5
+     - +709.5
+     - +60.4
+   * - west, out of ``upd_ready``
+     - +750.4
+     - +76.7
+     - +709.1
+     - +76.8
+   * - east, out of ``pred_valid``
+     - +697.1
+     - +115.4
+     - +655.8
+     - +115.6
+   * - east, into ``pred_ready``
+     - +442.2
+     - +72.9
+     - +401.4
+     - +72.8
+   * - north, into ``cfg_req``
+     - +9730.9
+     - +58.6
+     - +9730.9
+     - +58.6
+   * - north, out of ``cfg_ack``
+     - +9711.2
+     - +64.1
+     - +9711.2
+     - +64.1
+
+Every path meets at both steppings. The constraints comparison above was
+not repeated on these databases.
+
 What this does not check
 ------------------------
 

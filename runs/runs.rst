@@ -91,9 +91,37 @@ violations.
      - 0
      - 0
      - 5,895
+   * - 06 macro clock pins, trial of the flow
+     - 62b8ee4
+     - sign-off, timing only
+     - +43.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     -
+   * - 09 clean checkout, first stepping
+     - bf1c891
+     - sign-off, whole
+     - +43.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,920
+   * - 09 clean checkout, ECO at 1025.6 ps
+     - bf1c891
+     - sign-off, whole
+     - +16.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,920
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
-``04-first-signoff.rst``, ``05-eco.rst``. ``signoff.csv`` holds the figures of the last
+``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
+``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
 voltage table (``make drop-map``).

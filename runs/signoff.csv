@@ -1,36 +1,38 @@
 name,figure,value
 conwy_bpu,bench_blocks_per_kcycle,496
-conwy_bpu,bench_cycles,30593
+conwy_bpu,bench_cycles,18606
 conwy_bpu,bench_override_latency_max,3
 conwy_bpu,bench_redirect_latency_max,3
-conwy_bpu,cell_area_um2,5887.84
+conwy_bpu,bench_sustained_blocks_per_kcycle,1000
+conwy_bpu,cell_area_um2,5919.89
 conwy_bpu,core_area_um2,20995.2
 conwy_bpu,die_area_um2,22273.6
 conwy_bpu,excepted_endpoints,472
 conwy_bpu,exceptions,28
-conwy_bpu,hold_slack_ns,0.008822
+conwy_bpu,hold_slack_ns,0.006092
 conwy_bpu,max_delays_ns,1
 conwy_bpu,period_ns,1.0667
-conwy_bpu,power_mw,145.162
-conwy_bpu,setup_slack_ns,0.037608
+conwy_bpu,power_mw,149.135
+conwy_bpu,setup_slack_ns,0.04302
 conwy_bpu,synth_cells,28842
 conwy_bpu,timed_endpoints,40326
-conwy_bpu,wire_length_um,277172
+conwy_bpu,wire_length_um,286840
 conwy_bpu_eco,bench_blocks_per_kcycle,496
-conwy_bpu_eco,bench_cycles,30607
+conwy_bpu_eco,bench_cycles,18629
 conwy_bpu_eco,bench_override_latency_max,3
 conwy_bpu_eco,bench_redirect_latency_max,3
-conwy_bpu_eco,cell_area_um2,5894.91
+conwy_bpu_eco,bench_sustained_blocks_per_kcycle,1000
+conwy_bpu_eco,cell_area_um2,5920.35
 conwy_bpu_eco,core_area_um2,20995.2
 conwy_bpu_eco,die_area_um2,22273.6
-conwy_bpu_eco,eco_changed_pct,0.333212
+conwy_bpu_eco,eco_changed_pct,0.0394288
 conwy_bpu_eco,excepted_endpoints,472
 conwy_bpu_eco,exceptions,28
-conwy_bpu_eco,hold_slack_ns,0.009177
+conwy_bpu_eco,hold_slack_ns,0.005961
 conwy_bpu_eco,max_delays_ns,1
 conwy_bpu_eco,period_ns,1.0256
-conwy_bpu_eco,power_mw,147.741
-conwy_bpu_eco,setup_slack_ns,0.01228
+conwy_bpu_eco,power_mw,151.862
+conwy_bpu_eco,setup_slack_ns,0.016267
 conwy_bpu_eco,synth_cells,28842
 conwy_bpu_eco,timed_endpoints,40326
-conwy_bpu_eco,wire_length_um,277207
+conwy_bpu_eco,wire_length_um,286723
