@@ -12,6 +12,75 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 
+# STACKED PIN VIAS
+# Where the router reaches an M1 pin with two VIA12 joined by a short M1 jog,
+# the jog can run over the cell's own V0 and break the kit's rule that M1
+# there keeps the V0's width. Nets with such a pair lose their wires and are
+# routed again, which in a trial reached the pin with one via.
+proc stacked_via_nets {def} {
+  set file [open $def]
+  set nets {}
+  set net ""
+  set vias {}
+  set in_nets 0
+  while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+      set vias {}
+    }
+    if {[regexp {M1 \( (\d+) (\d+) \) VIA12} $line -> x y]} {
+      foreach via $vias {
+        lassign $via other_x other_y
+        if {$other_x == $x && abs($other_y - $y) <= 40 && $other_y != $y} {
+          dict set nets $net 1
+        }
+      }
+      lappend vias [list $x $y]
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+set block [ord::get_db_block]
+set stacked_report [open $out/stacked_vias.rpt w]
+for {set round 1} {$round <= 2} {incr round} {
+  write_def $out/routed_round$round.def
+  set names [stacked_via_nets $out/routed_round$round.def]
+  file delete $out/routed_round$round.def
+  puts $stacked_report "round $round: [llength $names] nets with stacked pin vias"
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[detailed_route_num_drvs] > 0} {
+    stage_fail "[detailed_route_num_drvs] router violations after rerouting the stacked pin vias"
+  }
+}
+write_def $out/routed_check.def
+set names [stacked_via_nets $out/routed_check.def]
+file delete $out/routed_check.def
+puts $stacked_report "left: [llength $names] nets with stacked pin vias"
+close $stacked_report
+
 # FILL
 # Fill cells carry only the rails, so they go in after routing.
 filler_placement $fill_cells
