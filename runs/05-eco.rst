@@ -78,7 +78,7 @@ met. The script now repairs hold only where it fails, takes the wires off
 the nets that the router's report names and routes them again (one round
 closed the route), and writes a change list, ``eco_changes.csv``.
 
-From the clean-checkout run of run 09 (commit bf1c891):
+From the clean-checkout run of run 09 (commit ee59e5d):
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +87,11 @@ From the clean-checkout run of run 09 (commit bf1c891):
      - first stepping, 1066.7 ps
      - ECO, 1025.6 ps
    * - setup slack (sign-off)
-     - +43.0 ps
+     - +43.1 ps
      - +16.3 ps
    * - hold slack (sign-off)
-     - +6.1 ps
      - +6.0 ps
+     - +6.1 ps
    * - before the ECO, timed at 1025.6 ps by the stage
      -
      - setup -4.6 ps (TNS -7.3 ps), hold +8.8 ps

@@ -182,7 +182,8 @@ On the signed-off databases
 
 The tables above come from the databases of 5706c75. After the clock-tree
 change of run 06, ``make handoff integration-readback`` ran again in the
-clean checkout of run 09 (commit bf1c891; the manifests name
+clean checkout of run 09 at commit bf1c891, before the route stage
+rerouted its stacked pin vias (the manifests name
 ``bf1c891-dirty`` because that checkout's ``runs/signoff.csv`` and excerpts
 had just been rewritten by the sign-off runs). It took 41 s with two
 threads. The abstract and pin table of the two steppings are again the same

@@ -101,20 +101,20 @@ violations.
      - 0
      -
    * - 09 clean checkout, first stepping
-     - bf1c891
+     - ee59e5d
      - sign-off, whole
-     - +43.0
+     - +43.1
      - 0
-     - +6.1
+     - +6.0
      - 0
      - 0
      - 5,920
    * - 09 clean checkout, ECO at 1025.6 ps
-     - bf1c891
+     - ee59e5d
      - sign-off, whole
      - +16.3
      - 0
-     - +6.0
+     - +6.1
      - 0
      - 0
      - 5,920

@@ -9,14 +9,14 @@ conwy_bpu,core_area_um2,20995.2
 conwy_bpu,die_area_um2,22273.6
 conwy_bpu,excepted_endpoints,472
 conwy_bpu,exceptions,28
-conwy_bpu,hold_slack_ns,0.006092
+conwy_bpu,hold_slack_ns,0.005969
 conwy_bpu,max_delays_ns,1
 conwy_bpu,period_ns,1.0667
 conwy_bpu,power_mw,149.135
-conwy_bpu,setup_slack_ns,0.04302
+conwy_bpu,setup_slack_ns,0.043149
 conwy_bpu,synth_cells,28842
 conwy_bpu,timed_endpoints,40326
-conwy_bpu,wire_length_um,286840
+conwy_bpu,wire_length_um,286788
 conwy_bpu_eco,bench_blocks_per_kcycle,496
 conwy_bpu_eco,bench_cycles,18629
 conwy_bpu_eco,bench_override_latency_max,3
@@ -28,11 +28,11 @@ conwy_bpu_eco,die_area_um2,22273.6
 conwy_bpu_eco,eco_changed_pct,0.0394288
 conwy_bpu_eco,excepted_endpoints,472
 conwy_bpu_eco,exceptions,28
-conwy_bpu_eco,hold_slack_ns,0.005961
+conwy_bpu_eco,hold_slack_ns,0.006074
 conwy_bpu_eco,max_delays_ns,1
 conwy_bpu_eco,period_ns,1.0256
-conwy_bpu_eco,power_mw,151.862
-conwy_bpu_eco,setup_slack_ns,0.016267
+conwy_bpu_eco,power_mw,151.863
+conwy_bpu_eco,setup_slack_ns,0.016291
 conwy_bpu_eco,synth_cells,28842
 conwy_bpu_eco,timed_endpoints,40326
-conwy_bpu_eco,wire_length_um,286723
+conwy_bpu_eco,wire_length_um,286698
