@@ -27,7 +27,7 @@ own check. It ran from a clean clone four times.
    * - ee59e5d
      - ``SIGNOFF PASS``, 28 passed
      - ``SIGNOFF PASS``, 29 passed
-     - every own check passed (23 min 31 s at 12 threads); release runs
+     - every own check passed (23 min 31 s at 12 threads); release 1.0
 
 Release runs at bf1c891
 -----------------------
@@ -58,4 +58,23 @@ and the seed-3 draw passed.
 Release runs at ee59e5d
 -----------------------
 
-RELEASE_TABLE
+On the build of the clean run at ee59e5d, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/conwy_bpu.toml --release``
+     - ``SIGNOFF PASS conwy_bpu: 29 passed``
+   * - ``signoff run signoff/conwy_bpu_eco.toml --release``
+     - ``SIGNOFF PASS conwy_bpu_eco: 30 passed``
+   * - ``--only drc --seed 2`` and ``--seed 3``, first stepping
+     - both pass (3 of 3 items)
+   * - ``--only drc --seed 2`` and ``--seed 3``, ECO
+     - both pass (3 of 3 items)
+
+Release 1.0 is the commit of this record, tagged ``v1.0``, with the design
+and flow of ee59e5d. The seeds drew 48 windows each, so the four draws with
+the default one cover part of the die, not all of it; 109 nets keep a
+stacked pin-via pair.
