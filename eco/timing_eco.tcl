@@ -44,7 +44,7 @@ foreach net [$block getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 global_route
 global_route -start_incremental
 remove_fillers
@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 
 # Violations left at walled-in pins over the macros do not move in a further
 # call. The nets that they name lose their wires and are routed again.
@@ -142,7 +142,7 @@ while {[detailed_route_num_drvs] > 0 && $round < 4} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
   incr round
 }
 if {[detailed_route_num_drvs] > 0} {

@@ -8,15 +8,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # DETAILED ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
 global_route
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 
 # STACKED PIN VIAS
 # Where the router reaches an M1 pin with two VIA12 joined by a short M1 jog,
 # the jog can run over the cell's own V0 and break the kit's rule that M1
-# there keeps the V0's width. Nets with such a pair lose their wires and are
-# routed again, which in a trial reached the pin with one via.
+# there keeps the V0's width. Routed from M2 up, the block has had none. Nets
+# with such a pair would lose their wires and be routed again, and any left
+# after that stop the stage.
 proc stacked_via_nets {def} {
   set file [open $def]
   set nets {}
@@ -70,7 +71,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
   if {[detailed_route_num_drvs] > 0} {
     stage_fail "[detailed_route_num_drvs] router violations after rerouting the stacked pin vias"
   }
@@ -80,6 +81,9 @@ set names [stacked_via_nets $out/routed_check.def]
 file delete $out/routed_check.def
 puts $stacked_report "left: [llength $names] nets with stacked pin vias"
 close $stacked_report
+if {[llength $names] > 0} {
+  stage_fail "[llength $names] nets keep stacked pin vias: [lrange $names 0 9]"
+}
 
 # FILL
 # Fill cells carry only the rails, so they go in after routing.

@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $groute_adjustment
-global_route -congestion_report_file $out/congestion.rpt
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $groute_adjustment
+global_route -verbose -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTES

@@ -38,7 +38,7 @@ set core_margin 2.16                     ;# on the row, site and M4/M5 track gri
 set site asap7sc7p5t
 set site_width 0.054
 set core_height_step 2.16                ;# rows and M4 tracks meet every 2.16 um
-set signal_layers M1-M7
+set signal_layers M1-M7                  ;# floorplan and placement estimates
 set clock_layers M4-M7
 
 # MACROS
@@ -115,4 +115,9 @@ set macro_clock_lead 40                  ;# macro clock pins arrive this much ea
 set hold_margin 10
 
 # ROUTING
+# Signals route from M2 up: M1 is left to the cells' pins, which the router
+# reaches by one VIA12 from M2. Routed on M1 too, the router joined pins by
+# short M1 jogs between two VIA12, over the cells' own V0 (V0.M1.AUX.3).
+set route_signal_layers M2-M7
+set route_bottom_layer M2
 set groute_adjustment 0.25
