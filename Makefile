@@ -19,7 +19,7 @@ STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
-  check-floorplan-bad test-check-floorplan check-pin-table-bad integration-readback clean FORCE
+  check-floorplan-bad test-check-floorplan check-pin-table-bad check-drc-windows-bad drc-windows integration-readback clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
@@ -217,9 +217,25 @@ check-pin-table-bad:
 	! python3 scripts/pin_table.py tests/cases/pin_without_layer/$(DESIGN).def.gz > $(BUILD)/test_pin_table.log 2>&1
 	grep -q "pin upd_ready has no LAYER" $(BUILD)/test_pin_table.log
 
+# DRC WINDOWS
+# The windows that sign-off's drc runs drew, for the run record:
+# make drc-windows DRC_RUNS="seed4=build/release/drc_conwy_bpu_seed4 ..." DRC_WINDOWS_CSV=FILE
+drc-windows:
+	python3 scripts/drc_windows.py --csv $(DRC_WINDOWS_CSV) $(DRC_RUNS)
+
+# A window whose wires lie in two places must be refused.
+check-drc-windows-bad:
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/test_drc_windows
+	python3 tests/cases/drc_window_off_grid/make_window.py $(BUILD)/test_drc_windows
+	! python3 scripts/drc_windows.py --csv $(BUILD)/test_drc_windows/windows.csv bad=$(BUILD)/test_drc_windows \
+	  > $(BUILD)/test_drc_windows/run.log 2>&1
+	grep -q "fits columns \[\]" $(BUILD)/test_drc_windows/run.log
+
 # Integration read-back
 # The block's LEF and Liberty read into a small top as the integrator would,
-# placed and timed at each stepping's period. A run for runs/, not a check.
+# placed, routed and timed at each stepping's period. A run for runs/, not a
+# check.
 .PHONY: $(STEPPINGS:%=integration-readback-%)
 integration-readback: handoff $(STEPPINGS:%=integration-readback-%)
 

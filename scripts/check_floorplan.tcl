@@ -89,8 +89,10 @@ if {abs($aspect_found - $aspect) > 0.01} {
   pass [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect_found]
 }
 
-# Starting utilization: scan flops count as their plain twins, and taps and
-# the buffers that layout adds are left out.
+# Utilization of the placed logic, which is not the starting utilization of
+# the specification: that counts the synthesized netlist (targets script),
+# while this counts cells as placement sized them. Scan flops count as their
+# plain twins, and taps and the buffers that layout adds are left out.
 set plain_of [dict create]
 foreach {plain scan} $scan_flop_map {
   dict set plain_of $scan $plain
@@ -118,9 +120,9 @@ dict for {name component} $components {
 }
 set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {abs($start - $utilization) > 0.01 || abs($utilization - 0.52) > 1e-9} {
-  fail [format "starting utilization %.1f%%, planned 52%%" [expr {100 * $start}]]
+  fail [format "placed logic utilization %.1f%%, planned 52%% +- 1" [expr {100 * $start}]]
 } else {
-  pass [format "starting utilization %.1f%%" [expr {100 * $start}]]
+  pass [format "placed logic utilization %.1f%% (52%% +- 1)" [expr {100 * $start}]]
 }
 
 # MACROS

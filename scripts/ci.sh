@@ -28,6 +28,7 @@ run_step early signoff run signoff/conwy_bpu.toml --early build/conwy_bpu/place/
 run_step floorplan make check-floorplan
 run_step floorplan_bad_input make check-floorplan-bad
 run_step pin_table_bad_input make check-pin-table-bad
+run_step drc_windows_bad_input make check-drc-windows-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,7 +3,8 @@ source $here/../../../flow/common.tcl
 set handoff $::env(HANDOFF_DIR)
 set out $::env(READBACK_OUT)
 file mkdir $out
-file delete $out/paths_ideal.rpt $out/paths_tree.rpt
+file delete $out/paths_ideal.rpt $out/paths_tree.rpt $out/paths_routed.rpt $out/congestion.rpt \
+  $out/route_drc.rpt $out/drc.rpt $out/route.rpt $out/integration_top_routed.def $out/integration_top.spef
 
 # LIBRARIES
 # The kit's cells and the block's own views, nothing of its insides.
@@ -27,18 +28,24 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 # FLOORPLAN
-# The block sits with rows of standard cells all round it.
+# The block sits with rows of standard cells all round it, on the tracks of
+# the block's own flow. Its origin is a multiple of 8.64 um, where rows,
+# sites and every track of M2 to M7 meet, so its pins lie on the top's
+# tracks as they do on the block's. The rows stop a halo short of it,
+# because a cell that abuts the block puts half its M1 rail into the
+# abstract's obstructions.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $design]
 set block_width [microns [$master getWidth]]
 set block_height [microns [$master getHeight]]
-set margin 30.24                         ;# on the row and site grids
+set margin 34.56                         ;# on the row, site and M2 to M7 track grids
 set die_width [expr {$block_width + 2 * $margin}]
 set die_height [expr {$block_height + 2 * $margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
-make_tracks
+source $platform_dir/openRoad/make_tracks.tcl
 place_inst -name u_bpu -location [list $margin $margin] -status FIRM
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 place_pins -hor_layers M4 -ver_layers M5
 
 # REGISTERS
@@ -169,10 +176,116 @@ report_clock_latency -include_internal_latency -digits 1 -corner slow
 report_clock_latency -include_internal_latency -digits 1 -corner fast
 set tree [path_slacks $paths $out/paths_tree.rpt]
 
+# RAILS
+# The cells' rails on M1, with M2 over them as in the block, so that the
+# router meets the same supply wires beside the pins. The rails join no strap
+# and the block's supply pins on M8 and M9 stay unconnected, so the grid
+# check reports every rail as cut off. No signal route depends on either.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+pdngen
+
+# ROUTE
+# Signals and the top's clock tree route on the block's own layers.
+set top_layer [lindex [split $route_signal_layers -] end]
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $top_layer
+set violations [detailed_route_num_drvs]
+write_def $out/integration_top_routed.def
+
+# The router leaves faults among fixed shapes (cells, rails and the block's
+# obstructions) out of its count, so the finished top is checked as a whole.
+drt::check_drc -output_file $out/drc.rpt
+set faults 0
+set file [open $out/drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr faults
+  }
+}
+close $file
+
+# The congestion report is written only where the global route overflows.
+# Each entry is one congested gcell, and its last figure is the overflow
+# there in tracks.
+set overflow 0
+set overflow_gcells 0
+if {[file exists $out/congestion.rpt]} {
+  set file [open $out/congestion.rpt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {comment:.*:(\d+)\s*$} $line -> tracks]} {
+      incr overflow $tracks
+      incr overflow_gcells
+    }
+  }
+  close $file
+}
+
+# ROUTE REPORT
+set wire_length 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr wire_length [[$net getWire] getLength]
+  }
+}
+set report [open $out/route.rpt w]
+puts $report [format "%-32s %10d" "router violations" $violations]
+puts $report [format "%-32s %10d" "layout check violations" $faults]
+puts $report [format "%-32s %10d" "global route overflow (tracks)" $overflow]
+puts $report [format "%-32s %10d" "congested gcells" $overflow_gcells]
+puts $report [format "%-32s %10.1f" "wire length (um)" [microns $wire_length]]
+puts $report ""
+puts $report [format "%-32s %10s" "net at the block" "wire (um)"]
+foreach iterm [$bpu getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+  puts $report [format "%-32s %10.2f" [$net getName] [microns $length]]
+}
+close $report
+set report [open $out/route.rpt]
+puts [read $report]
+close $report
+if {$violations > 0 || $faults > 0} {
+  puts "FAIL: $violations router violations and $faults layout check violations in the top"
+  exit 1
+}
+if {$overflow > 0 || $overflow_gcells > 0} {
+  puts "FAIL: the global route overflows by $overflow tracks in $overflow_gcells gcells"
+  exit 1
+}
+
+# ROUTED TIMING
+# The same paths on wires extracted from the routed top, at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/integration_top.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/integration_top.spef
+}
+puts "ROUTED"
+report_parasitic_annotation
+report_clock_latency -include_internal_latency -digits 1 -corner slow
+report_clock_latency -include_internal_latency -digits 1 -corner fast
+set routed [path_slacks $paths $out/paths_routed.rpt]
+
 set summary [open $out/slack.rpt w]
-puts $summary [format "%-22s %-22s %9s %9s %9s %9s" from to "ideal SS" "ideal FF" "tree SS" "tree FF"]
-foreach {from to} $paths {ideal_setup ideal_hold} $ideal {tree_setup tree_hold} $tree {
-  puts $summary [format "%-22s %-22s %9s %9s %9s %9s" $from $to $ideal_setup $ideal_hold $tree_setup $tree_hold]
+puts $summary [format "%-22s %-22s %9s %9s %9s %9s %9s %9s" from to \
+  "ideal SS" "ideal FF" "tree SS" "tree FF" "routed SS" "routed FF"]
+foreach {from to} $paths {ideal_setup ideal_hold} $ideal {tree_setup tree_hold} $tree \
+  {routed_setup routed_hold} $routed {
+  puts $summary [format "%-22s %-22s %9s %9s %9s %9s %9s %9s" $from $to \
+    $ideal_setup $ideal_hold $tree_setup $tree_hold $routed_setup $routed_hold]
 }
 close $summary
 set summary [open $out/slack.rpt]
