@@ -20,12 +20,19 @@ Placement
   the north and south pin edges). Any orientation that moves the west pins
   to the east would cross the back end's and the queue's buses, and R90 and
   R270 put the rows across the core's rows. Only R0 has been placed and
-  timed at a level above (run 08).
+  timed at a level above, and routed there (runs 08 and 10).
+- Put the block's origin on a multiple of 8.64 um from the parent's track
+  origin, where the kit's rows, sites and every track of M2 to M7 meet.
+  Each pin then lies on a track of the parent, as it does in the block. Off
+  that grid, the router of the read-back top found no access point on the
+  block's pins (run 10).
 - Keep other cells at least 2.16 um from the block's edge, the block's own
   margin around its core, so that the pins on M4 to M7 can be reached
-  straight from their edge.
-- Route nothing of the parent over the block: it uses M1 to M7 for signals
-  and M8 and M9 for its supply straps.
+  straight from their edge. Rows that run up to the block must stop at
+  least 1.08 um short of it, because a cell that abuts the abstract puts
+  half its M1 rail into the block's obstructions.
+- Route nothing of the parent over the block: it uses M2 to M7 for signals,
+  M1 inside its cells, and M8 and M9 for its supply straps.
 
 Views
 -----
@@ -285,7 +292,7 @@ from the block's mean register clock arrival, so the parent's registers at
 each interface must be clocked at that arrival: the core's tree must deliver
 its clock to the back end and the queue as late as the block's insertion
 delay after ``clk_core`` reaches the pin. The Liberty views carry that
-delay on the clock pins. Figures from the sign-off run of run 09 (first
+delay on the clock pins. Figures from the sign-off run of run 10 (first
 stepping) and the own targets script on that layout with sign-off's
 extraction:
 
@@ -296,26 +303,26 @@ extraction:
      - SS
      - FF
    * - ``clk_core`` insertion, mean over 8,598 registers
-     - 279 ps
+     - 281 ps
      - 151 ps
    * - ``clk_cfg`` insertion, mean over 77 registers
-     - 135 ps
-     - 72 ps
+     - 136 ps
+     - 73 ps
    * - ``clk_core`` skew over all registers (sign-off)
-     - 33 ps
+     - 34 ps
      -
    * - west port registers, farthest from the mean
-     - 8.5 ps
-     - 10.6 ps
+     - 8.6 ps
+     - 10.7 ps
    * - east port registers, farthest from the mean
-     - 10.8 ps
-     - 6.7 ps
+     - 10.9 ps
+     - 8.4 ps
    * - register port (``clk_cfg``), farthest from the mean
-     - 2.8 ps
-     - 2.1 ps
+     - 2.2 ps
+     - 2.4 ps
 
 The ECO keeps the clock tree, and the ECO stepping's port registers measure
-within 0.3 ps of these.
+within 0.1 ps of these.
 
 Resets
 ------
@@ -406,7 +413,7 @@ Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
 synchronizers' outputs inactive. Every port has a budget of 50% of the
 10 ns shift period outside. The ASAP7 scan flop has only an inverted output,
 so the value at a chain output is inverted once for each flop it has
-passed. Chain lengths from the floorplan check of run 09:
+passed. Chain lengths from the floorplan check of run 10:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +454,7 @@ chip's grid.
    :header-rows: 1
 
    * - stepping
-     - block's drop (run 09)
+     - block's drop (run 10)
      - left to the chip's grid
    * - 937.5 MHz
      - 1.32% (9.2 mV)
@@ -463,7 +470,7 @@ Power
 -----
 
 At the activity of the sustained run (one block a cycle, run 07), typical
-corner, from the sign-off runs of run 09. Every figure rests on the macros'
+corner, from the sign-off runs of run 10. Every figure rests on the macros'
 typical-only views and their stated power, so all are estimates.
 
 .. list-table::
@@ -485,7 +492,7 @@ typical-only views and their stated power, so all are estimates.
      - 9.4 mW
      - 9.7 mW
    * - total
-     - 149.1 mW
+     - 149.2 mW
      - 151.9 mW
 
 The split is written by ``scripts/power_split.py`` from each run's power
@@ -530,4 +537,7 @@ both sign-offs and the own checks of both steppings.
   and the stage fails if any violation is left.
 - It writes ``eco_changes.csv`` (instance, action, master before and after)
   and ``eco_changes.rpt`` (counts and shares) into its build folder. Run 05
-  summarizes the last one.
+  summarizes its first use.
+- Since signals route from M2 up (release 1.0.1), the first stepping's
+  layout meets 1025.6 ps by itself, and the ECO changed no cell (run 10).
+  The stepping stays a separate sign-off of that layout at its own period.

@@ -458,7 +458,10 @@ synthesis. The plan:
 - Power: the kit's M1 rails and M2 followers, M5 straps over the whole core
   and dense enough over each macro to cross its M4 supply stripes, M6
   straps, sparse M7 straps (M6 and M8 are both horizontal), and M8 and M9
-  straps, which are the block's supply pins. Signals route on M1 to M7.
+  straps, which are the block's supply pins. Signals may route on M1 to
+  M7. The router uses M2 to M7 and leaves M1 to the cells' pins, because
+  short M1 jogs between two stacked VIA12 at a pin can cross the cell's own
+  V0 and break the kit's V0.M1.AUX.3 rule.
 - Clock: one tree for each clock. Each macro clock pin (25 fF, the load of
   about 54 flops) has its own leaf next to the pin, a buffer or, for a
   write clock, the clock gate itself. The leaf is fed through a buffer of
@@ -476,7 +479,10 @@ and the 19 macros take 6,180 um2 (17 register files of 8.36 x 33.6 um and two
 single-port macros of 16.72 x 42 um). At 52% the core needs 20,720 um2,
 which at 1.25:1 is 161 x 129 um. Rows and M4 tracks meet every 2.16 um, so
 the core is 162.0 x 129.6 um (20,995 um2, 51.3% starting utilization) and the
-die 166.3 x 133.9 um with a 2.16 um margin.
+die 166.3 x 133.9 um with a 2.16 um margin. The 51.3% counts the
+synthesized netlist's cells and the macros over the core (own targets
+script); the floorplan check reads 51.4% on the placed DEF, whose cells
+placement has sized and buffered at the ports.
 
 - South row: five tables of two register files facing a 12 um channel, each
   28.7 um wide, 143.6 um in all.

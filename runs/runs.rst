@@ -118,10 +118,32 @@ violations.
      - 0
      - 0
      - 5,920
+   * - 10 signals on M2 to M7, clean checkout, first stepping
+     - 35c763a
+     - sign-off, whole
+     - +85.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,916
+   * - 10 signals on M2 to M7, clean checkout, ECO at 1025.6 ps
+     - 35c763a
+     - sign-off, whole
+     - +46.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,916
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
-``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``. ``signoff.csv`` holds the figures of the last
+``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
+``10-release-1.0.1.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
+``drc_windows_conwy_bpu.csv`` and ``drc_windows_conwy_bpu_eco.csv`` are
+written by ``scripts/drc_windows.py`` from the drc draws of run 10 (the
+windows each draw checked).
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
 voltage table (``make drop-map``).

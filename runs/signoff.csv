@@ -4,35 +4,35 @@ conwy_bpu,bench_cycles,18606
 conwy_bpu,bench_override_latency_max,3
 conwy_bpu,bench_redirect_latency_max,3
 conwy_bpu,bench_sustained_blocks_per_kcycle,1000
-conwy_bpu,cell_area_um2,5919.89
+conwy_bpu,cell_area_um2,5916.45
 conwy_bpu,core_area_um2,20995.2
 conwy_bpu,die_area_um2,22273.6
 conwy_bpu,excepted_endpoints,472
 conwy_bpu,exceptions,28
-conwy_bpu,hold_slack_ns,0.005969
+conwy_bpu,hold_slack_ns,0.003587
 conwy_bpu,max_delays_ns,1
 conwy_bpu,period_ns,1.0667
-conwy_bpu,power_mw,149.135
-conwy_bpu,setup_slack_ns,0.043149
+conwy_bpu,power_mw,149.157
+conwy_bpu,setup_slack_ns,0.085113
 conwy_bpu,synth_cells,28842
 conwy_bpu,timed_endpoints,40326
-conwy_bpu,wire_length_um,286788
+conwy_bpu,wire_length_um,286328
 conwy_bpu_eco,bench_blocks_per_kcycle,496
 conwy_bpu_eco,bench_cycles,18629
 conwy_bpu_eco,bench_override_latency_max,3
 conwy_bpu_eco,bench_redirect_latency_max,3
 conwy_bpu_eco,bench_sustained_blocks_per_kcycle,1000
-conwy_bpu_eco,cell_area_um2,5920.35
+conwy_bpu_eco,cell_area_um2,5916.45
 conwy_bpu_eco,core_area_um2,20995.2
 conwy_bpu_eco,die_area_um2,22273.6
-conwy_bpu_eco,eco_changed_pct,0.0394288
+conwy_bpu_eco,eco_changed_pct,0
 conwy_bpu_eco,excepted_endpoints,472
 conwy_bpu_eco,exceptions,28
-conwy_bpu_eco,hold_slack_ns,0.006074
+conwy_bpu_eco,hold_slack_ns,0.003512
 conwy_bpu_eco,max_delays_ns,1
 conwy_bpu_eco,period_ns,1.0256
-conwy_bpu_eco,power_mw,151.863
-conwy_bpu_eco,setup_slack_ns,0.016291
+conwy_bpu_eco,power_mw,151.887
+conwy_bpu_eco,setup_slack_ns,0.046504
 conwy_bpu_eco,synth_cells,28842
 conwy_bpu_eco,timed_endpoints,40326
-conwy_bpu_eco,wire_length_um,286698
+conwy_bpu_eco,wire_length_um,286362

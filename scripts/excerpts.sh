@@ -4,7 +4,11 @@ log="$1"
 report="$2"
 name="$3"
 
-grep -E "^(PASS|FAIL|N/A|OPEN)|fail |SIGNOFF|figures|note: " "$log" | grep -v "note: survivor" > "runs/signoff_$name.txt"
+# A run outside the development tree has no locked copy beside it, and its
+# lock line names the folder where that copy would stand, which is no part
+# of the project: that one line is left out.
+grep -E "^(PASS|FAIL|N/A|OPEN)|fail |SIGNOFF|figures|note: " "$log" | grep -v "note: survivor" |
+  grep -v "^N/A   lock " > "runs/signoff_$name.txt"
 
 worst_path() {
   awk '/^Startpoint/ {buffer = ""; keep = 0}
