@@ -1,5 +1,21 @@
 DESIGN := conwy_bpu
-BUILD := build/$(DESIGN)
+# LEVEL picks the implementation: the first stepping (conwy_bpu), whose
+# routed database the ECO stepping starts from, or the speed grade.
+LEVEL ?= $(DESIGN)
+BUILD := build/$(LEVEL)
+GRADE := $(DESIGN)_1067
+
+# Core clock period (ps) of each level and stepping
+PERIOD_$(DESIGN) := 1066.7
+PERIOD_$(DESIGN)_eco := 1025.6
+PERIOD_$(GRADE) := 937.5
+
+# The speed grade is synthesized and laid out at its own period, with its
+# own settings on top of the common ones.
+ifneq ($(LEVEL),$(DESIGN))
+export CORE_PERIOD := $(PERIOD_$(LEVEL))
+endif
+export FLOW_LEVEL := $(LEVEL)
 RTL := rtl/bpu_pkg.sv $(filter-out rtl/bpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/$(DESIGN).func.sdc
 
@@ -16,7 +32,7 @@ GROUTE := $(BUILD)/groute
 ROUTE := $(BUILD)/final
 ECO := build/$(DESIGN)_eco/final
 STAMPS := $(BUILD)/stamps
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard flow/levels/$(LEVEL).tcl)
 
 .PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan check-pin-table-bad check-drc-windows-bad drc-windows integration-readback clean FORCE
@@ -29,7 +45,7 @@ place: $(PLACE)/timing_summary.rpt $(PLACE)/$(DESIGN).png
 # A stage runs again only when the content of one of its inputs changes.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(CORE_PERIOD),echo "CORE_PERIOD $(CORE_PERIOD)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
@@ -100,25 +116,34 @@ $(STAMPS)/route_picture.sha: $(ROUTE)/$(DESIGN).odb flow/picture.tcl
 $(ROUTE)/$(DESIGN).png: $(STAMPS)/route_picture.sha
 	PICTURE_RESOLUTION=0.3 $(call picture,$(ROUTE)/$(DESIGN).def,$@,$(ROUTE)/picture.log)
 
-# Sign-off of both steppings, one after the other, each recorded in
-# runs/signoff.csv, then the project's own checks; each runs even when an
-# earlier one fails.
-signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds
+# Sign-off of both steppings and the speed grade, one after the other, each
+# recorded in runs/signoff.csv, then the project's own checks; each runs even
+# when an earlier one fails.
+signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds grade
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) -k LEVEL=$(GRADE) checks check-floorplan || status=1; \
 	exit $$status
+
+# The speed grade, to GDS. Its databases are made by a make of its own
+# level, also where the hand-off asks for them.
+.PHONY: grade
+grade:
+	$(MAKE) LEVEL=$(GRADE) gds
+ifneq ($(LEVEL),$(GRADE))
+$(addprefix build/$(GRADE)/final/$(DESIGN).,odb def v gds): grade
+endif
 
 # HAND-OFF
 # Views of both steppings, each from its own routed database and at its own
 # period, into build/STEPPING/handoff/ with a manifest. Each step has a
 # content stamp, and a record of the files it wrote and the tree it ran in.
-STEPPINGS := $(DESIGN) $(DESIGN)_eco
-PERIOD_$(DESIGN) := 1066.7
-PERIOD_$(DESIGN)_eco := 1025.6
+STEPPINGS := $(DESIGN) $(DESIGN)_eco $(GRADE)
 HANDOFF_FLOW := $(FLOW_COMMON) flow/handoff.tcl
 HANDOFF_STEPS := abstract constraints slow fast copy pins
 handoff_records = $(foreach step,$(HANDOFF_STEPS),$(STAMPS)/handoff_$(step)_$(1).files)
@@ -135,10 +160,13 @@ endef
 handoff_record = commit=$$(git describe --always --dirty) && \
   for file in $(3); do echo "$$file,$(2),$$commit"; done > $(STAMPS)/handoff_$(2)_$(1).files
 
-# The ECO pins are frozen, so both steppings must give one pin table.
+# The ECO and the speed grade keep the first stepping's pins, so all three
+# must give one pin table.
 handoff: $(STEPPINGS:%=build/%/handoff/MANIFEST.csv)
-	cmp build/$(DESIGN)/handoff/pin_order.csv build/$(DESIGN)_eco/handoff/pin_order.csv || \
-	  { echo "FAIL: the steppings' pin tables differ"; exit 1; }
+	for level in $(DESIGN)_eco $(GRADE); do \
+	  cmp build/$(DESIGN)/handoff/pin_order.csv build/$$level/handoff/pin_order.csv || \
+	    { echo "FAIL: the pin tables of $(DESIGN) and $$level differ"; exit 1; }; \
+	done
 
 # Abstract and parasitics
 $(STEPPINGS:%=$(STAMPS)/handoff_abstract_%.sha): $(STAMPS)/handoff_abstract_%.sha: build/%/final/$(DESIGN).odb $(HANDOFF_FLOW) FORCE
@@ -247,7 +275,9 @@ $(STEPPINGS:%=integration-readback-%): integration-readback-%: build/%/handoff/M
 	  build/$*/handoff/readback/readback.log || { echo "FAIL: the block's LEF did not read cleanly"; exit 1; }
 
 # TIMING ECO
-# The second stepping at 975 MHz, a script on the routed database above.
+# The second stepping at 975 MHz, a script on the first stepping's routed
+# database; it has no meaning at another level.
+ifeq ($(LEVEL),$(DESIGN))
 $(STAMPS)/eco.sha: $(ROUTE)/$(DESIGN).odb $(SDC) $(FLOW_COMMON) eco/timing_eco.tcl
 $(ECO)/$(DESIGN).odb: $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
@@ -261,15 +291,20 @@ eco: $(ECO)/$(DESIGN).gds
 
 signoff-eco: $(ECO)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)
+else
+eco signoff-eco:
+	@echo "FAIL: the ECO starts from the first stepping's layout, LEVEL=$(DESIGN)"; exit 1
+endif
 
 # The static drop map of the last whole sign-off run, for runs/.
 drop-map:
 	python3 scripts/drop_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv 0.7 POWER runs/ir_drop_vdd.png
 
 # Excerpts of the last whole sign-off runs, for runs/; LOG is the saved
-# output of the run (make signoff > LOG).
+# output of the run (make signoff > LOG). LEVEL=conwy_bpu_1067 takes the
+# speed grade's.
 excerpts:
-	scripts/excerpts.sh $(LOG) build/signoff/$(DESIGN) $(DESIGN)
+	scripts/excerpts.sh $(LOG) build/signoff/$(LEVEL) $(LEVEL)
 
 excerpts-eco:
 	scripts/excerpts.sh $(LOG) build/signoff/$(DESIGN)_eco $(DESIGN)_eco

@@ -13,8 +13,10 @@ a few counters.
 
 The unit is one hardened block, ``conwy_bpu``, in ASAP7. It closes at
 937.5 MHz (1066.7 ps), and a timing ECO takes the same layout to 975 MHz
-(1025.6 ps) for the second stepping. We implement it flat. With one level
-there is no flat timing across a hierarchy to check.
+(1025.6 ps) for the second stepping. A speed grade at 1066.7 MHz (937.5 ps)
+is a separate implementation of the same RTL in the same outline (see
+"Speed grade at 1066.7 MHz"). We implement each flat. With one level there
+is no flat timing across a hierarchy to check.
 
 The ports, bus fields, register map and cycle rules are in the interface
 note (Conwy-BPU interface), which is part of this specification.
@@ -519,6 +521,72 @@ Timing budgets
 
 SLVT stays at or below 28% of cells, and the base aims below 15% so that the
 ECO has room to swap.
+
+Speed grade at 1066.7 MHz
+-------------------------
+
+A chip whose LPDDR5X-8533 interface runs the core logic at one eighth of the
+data rate clocks the unit at 1066.7 MHz, a period of 937.5 ps. The speed
+grade ``conwy_bpu_1067`` meets it with the frozen RTL, a new synthesis,
+placement, clock tree and routing, and the first stepping's outline, pins,
+macros, supply pins, scan structure and limits, with ``clk_core`` at
+937.5 ps. It drops into the same place on the chip as the steppings, and one
+pin table serves all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 937.5 ps
+   * - level-0 loop
+     - 937.5 less 240 (macro clock to output), 55 (setup) and 30
+       (uncertainty) leaves 612 ps for the select, the index XOR and the
+       wire to four macros, against 417 ps at the first stepping's first
+       placement
+   * - west inputs
+     - 468.75 ps outside, 469 ps inside less the clock's arrival
+   * - east outputs
+     - 375 ps outside, 562.5 ps inside
+   * - register port
+     - unchanged, 4500 ps outside on ``clk_cfg``
+   * - history pointer to the folded-history restore (``u_t1.tag_fold``)
+     - 937.5 less 30 (uncertainty) and about 20 (setup) leaves about 870 ps
+       at the ECO's clock arrivals, where that path took 944 ps from clock
+       to D. It must come out of synthesis at the grade's period, not
+       from repair.
+
+Threshold voltages:
+
+- Flops, clock buffers and clock gates stay RVT, as in the steppings, so
+  that hold and the clock tree keep the steppings' margins.
+- Synthesis maps at 937.5 ps with RVT, LVT and SLVT combinational cells
+  and chooses among them by slack. Repair may swap combinational cells
+  further.
+- SLVT stays at or below 28% of cells, and we aim below 10%, so that
+  leakage at SS stays near the steppings'.
+
+Floorplan:
+
+- The outline, macro rows, channels, pins and power grid are those of the
+  first stepping. The level-0 loop has 195 ps to spare at the grade's
+  period, and the steppings' global route used 19% of the tracks on M2 to
+  M7 with no overflow, so no macro or channel has a reason to move.
+- Placement density and the clock tree builder's settings are the
+  steppings'. The grade has three settings of its own, each from a run of
+  its own layout: setup repair at placement, so that placed timing is
+  judged at the grade's period before the tree is built; a global route
+  that does not give the critical nets priority, because with it the
+  critical nets between the level-0 macros went over them on M6 and left 11
+  edges one track over capacity; and a delay buffer ahead of any clock leaf
+  that holds port registers and comes more than 20 ps before the registers'
+  mean at SS, because the tree builder hung two such leaves beside the
+  level-0 macros from its third level and their registers, in the fan-out
+  of ``pred_ready``, came 31.3 ps early against the 30 ps allowed. This
+  section was first written after the grade's first layout had run, and
+  the last two settings were added from its later runs.
+- A change of the floorplan, density or threshold mix needs a path report,
+  the congestion map or the layout picture behind it, and is recorded with
+  its run.
 
 Size
 ----

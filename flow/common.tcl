@@ -1,4 +1,7 @@
 source [file dirname [info script]]/settings.tcl
+if {[info exists ::env(FLOW_LEVEL)] && [file exists [file dirname [info script]]/levels/$::env(FLOW_LEVEL).tcl]} {
+  source [file dirname [info script]]/levels/$::env(FLOW_LEVEL).tcl
+}
 
 set_thread_count $threads
 

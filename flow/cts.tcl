@@ -113,6 +113,25 @@ proc feed_from {feed net driver} {
 estimate_parasitics -placement
 lassign [register_means] mean_slow mean_fast
 
+# EARLY LEAVES
+# The tree builder may hang a leaf from a net some levels up, and its
+# registers then come well before the others by the timer, though the
+# builder counts the tree as balanced. The port budgets count from that
+# mean, so a leaf that drives registers alone, some of them at the data
+# ports ($core_port_data), and whose registers come more than
+# $cts_early_leaf_ps before the mean at SS, gets a buffer ahead of it, of
+# the size that brings them nearest the mean. Other early leaves stay, since
+# the tree or setup repair made them early for their paths. This runs after
+# setup repair, which moves the tree's arrivals and their mean. 0 leaves the
+# tree as built.
+proc leaf_mean_slow {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [lindex [nominal_arrivals $pin] 0]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # Nets of the ungated tree that feed no macro, with their drivers
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -295,6 +314,91 @@ report_clock_skew > $out/skew_before_repair.rpt
 # REPAIR
 repair_design
 repair_timing -setup
+if {$cts_early_leaf_ps > 0} {
+  estimate_parasitics -placement
+  lassign [register_means] mean_slow mean_fast
+  set early_report [open $out/early_leaves.rpt w]
+  puts $early_report [format "register mean SS %.1f, leaves more than %.1f ps early get a buffer" \
+    $mean_slow $cts_early_leaf_ps]
+  set port_registers {}
+  foreach pin [concat [sta::get_fanout -from [get_ports -filter "direction == input" $core_port_data] -endpoints_only -flat] \
+                 [sta::get_fanin -to [get_ports -filter "direction == output" $core_port_data] -startpoints_only -flat]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set delay_masters {}
+  foreach vt {R L} {
+    foreach size {2 3 4 4f 5 6f 8 10 12} {
+      lappend delay_masters [$db findMaster BUFx${size}_ASAP7_75t_$vt]
+    }
+  }
+  if {"NULL" in $delay_masters} {
+    stage_fail "a delay buffer size is missing from the libraries"
+  }
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set registers_only 1
+    set at_ports 0
+    foreach sink [[$output getNet] getITerms] {
+      if {$sink eq $output} {
+        continue
+      }
+      set master [[$sink getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        set registers_only 0
+      }
+      set pin [pin_of $sink]
+      incr at_ports [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+      lappend pins $pin
+    }
+    if {!$registers_only || $at_ports == 0} {
+      continue
+    }
+    set lead [expr {$mean_slow - [leaf_mean_slow $pins]}]
+    if {$lead <= $cts_early_leaf_ps} {
+      continue
+    }
+    set input [clock_input $inst]
+    set upper [$input getNet]
+    set name early_leaf_delay_$delayed
+    set buffer [odb::dbInst_create $block [lindex $delay_masters 0] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [clock_input $buffer] connect $upper
+    [output_of $buffer] connect $buffer_net
+    $input disconnect
+    $input connect $buffer_net
+    set best {}
+    foreach master $delay_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set after [expr {$mean_slow - [leaf_mean_slow $pins]}]
+      if {$best eq "" || abs($after) < abs([lindex $best 0])} {
+        set best [list $after $master]
+      }
+    }
+    lassign $best after master
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    puts $early_report [format "%s, %d registers (%d at ports), from %s: %.1f ps early -> %.1f, %s %s" \
+      [$inst getName] [llength $pins] $at_ports [$upper getName] $lead $after $name [$master getName]]
+    incr delayed
+  }
+  puts $early_report "$delayed leaves delayed"
+  close $early_report
+  lassign [register_means] mean_slow mean_fast
+}
+
 repair_timing -hold -hold_margin $hold_margin
 repair_test_enable
 detailed_placement

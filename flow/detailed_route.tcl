@@ -9,7 +9,11 @@ read_constraints $::env(SDC_FILE)
 
 # DETAILED ROUTE
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
-global_route
+file delete $out/congestion.rpt
+global_route -verbose -congestion_report_file $out/congestion.rpt {*}$groute_options
+if {[file exists $out/congestion.rpt]} {
+  stage_fail "the global route overflows ($out/congestion.rpt)"
+}
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 
 # STACKED PIN VIAS

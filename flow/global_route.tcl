@@ -10,7 +10,11 @@ read_constraints $::env(SDC_FILE)
 # GLOBAL ROUTE
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $groute_adjustment
-global_route -verbose -congestion_report_file $out/congestion.rpt
+file delete $out/congestion.rpt
+global_route -verbose -congestion_report_file $out/congestion.rpt {*}$groute_options
+if {[file exists $out/congestion.rpt]} {
+  stage_fail "the global route overflows ($out/congestion.rpt)"
+}
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTES
@@ -19,6 +23,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -guide_file $out/route.guide
+if {[file exists $out/congestion.rpt]} {
+  stage_fail "the global route overflows after repair ($out/congestion.rpt)"
+}
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1 > $out/timing_summary.rpt

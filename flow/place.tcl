@@ -24,6 +24,9 @@ buffer_ports
 repair_design
 
 repair_test_enable
+if {$place_repair_setup} {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 

@@ -108,9 +108,14 @@ set sync_first_stage {\.stage1\$}        ;# synchronizer first stages never end 
 
 # PLACEMENT
 set place_density 0.62
+set place_repair_setup 0                 ;# setup repair before the clock tree
 
 # CLOCK TREE
 set cts_max_skew 30
+# Data ports of clk_core whose budgets count from the registers' mean clock
+# arrival (the specification, section Timing budgets)
+set core_port_data {upd_valid upd_data[*] rdr_valid rdr_data[*] upd_ready pred_ready pred_valid pred_data[*]}
+set cts_early_leaf_ps 0                   ;# leaves of registers this far before the mean get a delay buffer; 0: off
 set macro_clock_lead 40                  ;# macro clock pins arrive this much early
 set hold_margin 10
 
@@ -121,3 +126,4 @@ set hold_margin 10
 set route_signal_layers M2-M7
 set route_bottom_layer M2
 set groute_adjustment 0.25
+set groute_options {}                    ;# more options of the first global route

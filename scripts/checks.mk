@@ -13,7 +13,7 @@ FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
 # Clock arrivals are judged on the routed layout with sign-off's extraction
 # of each corner, which a whole sign-off run leaves behind.
 CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
-CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
 TARGETS_LIMITS ?=
 
 .PHONY: checks checks-eco checks-bad reset-xcheck reset-xcheck-synth reset-xcheck-bad scan-shift scan-shift-bad \
