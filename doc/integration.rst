@@ -8,7 +8,10 @@ target queue on its east side, with the register port's bus to the north
 and the clock, reset and scan pins to the south. Two steppings are
 delivered: the first at 937.5 MHz from the frozen RTL and flow, and the
 second at 975 MHz, made by a timing ECO on the first's routed database with
-the same pins, outline, clock tree and power grid. These notes give what the
+the same pins, outline, clock tree and power grid. A speed grade,
+``conwy_bpu_1067``, runs at 1066.7 MHz: a separate implementation of the
+same RTL in the same outline, with the same pins and supply pins, that
+drops into the same place (section "The 1066.7 MHz speed grade"). These notes give what the
 core's integrator needs beyond the interface note (Conwy-BPU interface).
 Every figure below names the run that gave it. Figures that rest on the
 SRAM macros' typical-only views are estimates and are marked so.
@@ -37,9 +40,11 @@ Placement
 Views
 -----
 
-``make handoff`` writes the views of both steppings, each from its own routed
-database, into ``build/conwy_bpu/handoff/`` (937.5 MHz) and
-``build/conwy_bpu_eco/handoff/`` (975 MHz). It builds the databases of
+``make handoff`` writes the views of both steppings and of the speed grade,
+each from its own routed database, into ``build/conwy_bpu/handoff/``
+(937.5 MHz), ``build/conwy_bpu_eco/handoff/`` (975 MHz) and
+``build/conwy_bpu_1067/handoff/`` (1066.7 MHz). The three pin tables must be
+equal, or the target fails. It builds the databases of
 ``make gds`` and ``make eco`` first where they are missing or stale, and a
 step runs again only when the content of one of its inputs changes.
 
@@ -280,7 +285,7 @@ Clocks
      - relation
    * - ``clk_core``
      - south edge, centre
-     - 937.5 MHz (1066.7 ps), one eighth of the LPDDR5X-7500 data rate; 975 MHz (1025.6 ps) in the second stepping
+     - 937.5 MHz (1066.7 ps), one eighth of the LPDDR5X-7500 data rate; 975 MHz (1025.6 ps) in the second stepping; 1066.7 MHz (937.5 ps) in the speed grade, one eighth of the LPDDR5X-8533 data rate
      - the core's clock, the same clock as the back end's and the queue's registers
    * - ``clk_cfg``
      - north edge, west end
@@ -380,19 +385,23 @@ parent's own clock and wire.
      - outside, share
      - outside at 1066.7 ps
      - outside at 1025.6 ps
+     - outside at 937.5 ps (grade)
    * - ``upd_*``, ``rdr_*`` (in), ``upd_ready`` (out)
      - ``clk_core``
      - 50%
      - 533.4 ps
      - 512.8 ps
+     - 468.75 ps
    * - ``pred_ready`` (in), ``pred_valid``, ``pred_data`` (out)
      - ``clk_core``
      - 40%
      - 426.7 ps
      - 410.2 ps
+     - 375 ps
    * - ``cfg_*`` in and out
      - ``clk_cfg``
      - 45%
+     - 4,500 ps
      - 4,500 ps
      - 4,500 ps
    * - ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out`` in mission mode
@@ -400,6 +409,7 @@ parent's own clock and wire.
      - 50%
      - 533.4 ps
      - 512.8 ps
+     - 468.75 ps
 
 Each input goes straight to a flop near its pin, and each output comes
 straight from one, so the block's own share is met with room to spare (run
@@ -541,3 +551,52 @@ both sign-offs and the own checks of both steppings.
 - Since signals route from M2 up (release 1.0.1), the first stepping's
   layout meets 1025.6 ps by itself, and the ECO changed no cell (run 10).
   The stepping stays a separate sign-off of that layout at its own period.
+
+The 1066.7 MHz speed grade
+--------------------------
+
+``conwy_bpu_1067`` is for a chip whose LPDDR5X-8533 interface clocks the
+core logic at one eighth of its data rate: ``clk_core`` at 1066.7 MHz, a
+period of 937.5 ps. It is built from the same frozen RTL by its own
+synthesis, placement, clock tree and routing (``make grade``, or any target
+with ``LEVEL=conwy_bpu_1067``), and judged by
+``signoff/conwy_bpu_1067.toml``. Run 11 records it.
+
+The same as the steppings:
+
+- Function, latencies, ports, registers and the interface note's cycle
+  rules; the testbench and model are the steppings'.
+- Outline (166.32 x 133.92 um), pins (same edges, layers, positions and
+  order; one pin table serves all three), the 19 macros and their places,
+  the power grid and its M9 supply pins, and the 17 scan chains of the
+  same lengths.
+- ``clk_cfg`` at 100 MHz, shift mode at 100 MHz, uncertainty, OCV and the
+  placement rules at the top of this note.
+
+Different:
+
+- ``clk_core`` at 937.5 ps. The port budgets keep their shares, so the
+  times outside are those of the last column of the port budgets table:
+  468.75 ps for the back end's interface and 375 ps for the predictions.
+- Its own netlist, placement and clock tree, so its timing views, SPEF and
+  insertion delays are its own and replace neither stepping's.
+- Clock insertion (run 11, own targets script on sign-off's extraction):
+  ``clk_core`` 281.8 ps at SS and 151.2 ps at FF, mean over 8,598
+  registers, within 0.6 ps of the first stepping's, so a parent balanced
+  for the steppings needs no change for it; ``clk_cfg`` 104.3 ps and
+  57.6 ps, 31 ps and 15 ps less than the steppings'. The spread over all
+  registers is 71.6 ps against 33.5 ps (sign-off), inside the block; the
+  port registers stand within 11.7 ps of the mean at SS and 7.0 ps at FF.
+  The Liberty views carry the grade's own insertion delays.
+- Power at the sustained activity, typical corner (run 11): 158.6 mW
+  against 149.2 mW at 937.5 MHz: 78.0 mW of the macros' stated power,
+  65.5 mW that the macro views add, 4.4 mW in the clock tree and gates,
+  10.8 mW in the other standard cells. Leakage is 2.46 mW, 1.55% of it.
+  An estimate, as for the steppings.
+- Static IR drop of the block (run 11): VDD 1.37% (9.59 mV), VSS 1.41%
+  (9.89 mV), which leaves 1.59% of the 3% to the chip's grid, against
+  1.68% for the first stepping.
+- Timing (run 11): setup +37.7 ps at SS, hold +7.1 ps at FF; the views'
+  arcs are the grade's. In the read-back top its views routed with no
+  violation, with +376.6 ps of setup and +35.3 ps of hold on the seven
+  interface paths.

@@ -15,7 +15,7 @@ The unit is one hardened block, ``conwy_bpu``, in ASAP7. It closes at
 937.5 MHz (1066.7 ps), and a timing ECO takes the same layout to 975 MHz
 (1025.6 ps) for the second stepping. A speed grade at 1066.7 MHz (937.5 ps)
 is a separate implementation of the same RTL in the same outline (see
-"Speed grade at 1066.7 MHz"). We implement each flat. With one level there
+"Speed grade at 1066.7 MHz"). Each is implemented flat. With one level there
 is no flat timing across a hierarchy to check.
 
 The ports, bus fields, register map and cycle rules are in the interface
@@ -562,7 +562,7 @@ Threshold voltages:
 - Synthesis maps at 937.5 ps with RVT, LVT and SLVT combinational cells
   and chooses among them by slack. Repair may swap combinational cells
   further.
-- SLVT stays at or below 28% of cells, and we aim below 10%, so that
+- SLVT stays at or below 28% of cells, with an aim below 10%, so that
   leakage at SS stays near the steppings'.
 
 Floorplan:

@@ -136,14 +136,70 @@ violations.
      - 0
      - 0
      - 5,916
+   * - 11 speed grade g1, steppings' settings
+     - work tree before f507e69
+     - detailed route
+     - +25.6
+     - 0
+     - +7.1
+     - 11 edges, 1 track each
+     -
+     -
+   * - 11 speed grade g3, global route without critical-net priority
+     - work tree before f507e69
+     - sign-off, whole
+     - +25.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,015
+   * - 11 speed grade g4, early port-register leaves delayed
+     - work tree before f507e69
+     - sign-off, slack, electrical, clocks
+     - +37.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     -
+   * - 11 clean checkout, first stepping
+     - f507e69
+     - sign-off, whole
+     - +85.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,916
+   * - 11 clean checkout, ECO at 1025.6 ps
+     - f507e69
+     - sign-off, whole
+     - +46.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,916
+   * - 11 clean checkout, speed grade at 937.5 ps
+     - f507e69
+     - sign-off, whole
+     - +37.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,010
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
-``10-release-1.0.1.rst``. ``signoff.csv`` holds the figures of the last
+``10-release-1.0.1.rst``, ``11-speed-grade.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
 ``drc_windows_conwy_bpu.csv`` and ``drc_windows_conwy_bpu_eco.csv`` are
 written by ``scripts/drc_windows.py`` from the drc draws of run 10 (the
 windows each draw checked).
+``conwy_bpu_1067_routed.png`` is the speed grade's routed layout (``make
+LEVEL=conwy_bpu_1067 picture``) from run 11.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
 voltage table (``make drop-map``).

@@ -17,6 +17,24 @@ conwy_bpu,setup_slack_ns,0.085113
 conwy_bpu,synth_cells,28842
 conwy_bpu,timed_endpoints,40326
 conwy_bpu,wire_length_um,286328
+conwy_bpu_1067,bench_blocks_per_kcycle,496
+conwy_bpu_1067,bench_cycles,18671
+conwy_bpu_1067,bench_override_latency_max,3
+conwy_bpu_1067,bench_redirect_latency_max,3
+conwy_bpu_1067,bench_sustained_blocks_per_kcycle,1000
+conwy_bpu_1067,cell_area_um2,6009.45
+conwy_bpu_1067,core_area_um2,20995.2
+conwy_bpu_1067,die_area_um2,22273.6
+conwy_bpu_1067,excepted_endpoints,472
+conwy_bpu_1067,exceptions,28
+conwy_bpu_1067,hold_slack_ns,0.007117
+conwy_bpu_1067,max_delays_ns,1
+conwy_bpu_1067,period_ns,0.9375
+conwy_bpu_1067,power_mw,158.629
+conwy_bpu_1067,setup_slack_ns,0.037667
+conwy_bpu_1067,synth_cells,28839
+conwy_bpu_1067,timed_endpoints,40326
+conwy_bpu_1067,wire_length_um,298212
 conwy_bpu_eco,bench_blocks_per_kcycle,496
 conwy_bpu_eco,bench_cycles,18629
 conwy_bpu_eco,bench_override_latency_max,3
