@@ -61,15 +61,16 @@ the next.
 Cause of the early port registers (g3)
 --------------------------------------
 
-The own targets script listed the earliest registers of ``pred_ready``'s
-fan-out: the delivered-block and override counters ``u_cfg_regs.blocks``
+The own targets script gives only the extremes, so a scratch script on the
+same routed DEF and extraction listed the earliest registers of
+``pred_ready``'s fan-out: the delivered-block and override counters ``u_cfg_regs.blocks``
 and ``u_cfg_regs.overrides``, counted on each transfer, at 250.2 ps against
 a mean of 281.6 ps. They sit beside the level-0 macros on the leaves
 ``clkbuf_leaf_21`` and ``clkbuf_leaf_22``, which the tree builder hung from
 ``clknet_3_0__f_clk_core``, its third level, where other leaves hang from
 the fifth. The builder counted the tree as balanced (15.4 ps by its own
-measure), but by the timer those leaves' inputs came 37 ps before the
-fifth-level leaves'. After setup repair the registers' mean rose by 7 ps,
+measure), but by the timer on sign-off's extraction those leaves' inputs
+came 25 to 37 ps before those of fifth-level leaves nearby. After setup repair the registers' mean rose by 7 ps,
 and the two leaves stood 31 ps early.
 
 The clock-tree step now puts a buffer ahead of any leaf that drives
@@ -77,11 +78,12 @@ registers alone, at least one of them at a data port of ``clk_core``, and
 comes more than 20 ps before the mean at SS, sized to bring it nearest the
 mean (``early_leaves.rpt``). A first form that took every early leaf of
 registers also delayed five leaves of three or four registers each, 80 ps
-early, which setup repair had made early for their own paths: setup after
+early, which the tree builder or setup repair had left early: setup after
 the tree fell to -14.0 ps and the detailed-route stage overflowed, so the
 rule was narrowed to leaves at the ports. In g4 it delayed
-``clkbuf_leaf_21`` (31.0 ps early, to -1.4 ps, BUFx8) and ``clkbuf_leaf_22``
-(31.3 ps, to +1.3 ps, BUFx4). Hold after the tree is repaired as before,
+``clkbuf_leaf_21`` (31.0 ps early, to 1.4 ps early, BUFx8) and
+``clkbuf_leaf_22`` (31.3 ps early, to 1.3 ps late, BUFx4), by the flow's
+estimate after setup repair. Hold after the tree is repaired as before,
 and the worst hold at FF stayed above 7 ps. No useful skew is used.
 
 The recorded run
