@@ -288,7 +288,13 @@ committed after them.
 Not checked
 -----------
 
-- drc on the grade was judged by the default draw of its sign-off runs
-  (48 of 238 windows); no further seeds were drawn.
+- drc on the grade: besides the default draw of its sign-off runs, seeds
+  1 to 4 ran on the clean build at f507e69 (``signoff run
+  signoff/conwy_bpu_1067.toml --only drc --seed N -j 3 --out
+  build/release/drc_conwy_bpu_1067_seedN``, two at a time, 10 to 12
+  minutes each). All passed (``drc`` 3 of 3 items), adding 31, 20, 15 and
+  13 windows: 127 of the 238 windows were drawn
+  (``drc_windows_conwy_bpu_1067.csv``, written by
+  ``scripts/drc_windows.py``). The other 111 were not checked by the deck.
 - The read-back top of the grade was routed and timed, but, as for the
   steppings, its own GDS was not merged or run through the deck.

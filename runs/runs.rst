@@ -196,9 +196,10 @@ Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
 ``10-release-1.0.1.rst``, ``11-speed-grade.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
-``drc_windows_conwy_bpu.csv`` and ``drc_windows_conwy_bpu_eco.csv`` are
-written by ``scripts/drc_windows.py`` from the drc draws of run 10 (the
-windows each draw checked).
+``drc_windows_conwy_bpu.csv``, ``drc_windows_conwy_bpu_eco.csv`` (run 10)
+and ``drc_windows_conwy_bpu_1067.csv`` (run 11) are written by
+``scripts/drc_windows.py`` from the drc draws (the windows each draw
+checked).
 ``conwy_bpu_1067_routed.png`` is the speed grade's routed layout (``make
 LEVEL=conwy_bpu_1067 picture``) from run 11.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
