@@ -227,8 +227,13 @@ targets script on the routed DEF:
      - 0.87% (first stepping 1.76%)
 
 Flops, clock buffers and clock gates are RVT, as planned. The share stays
-far below the 28% limit and the 10% aim. Why it falls between placement
-and the routed database was not traced.
+far below the 28% limit and the 10% aim. Counted on each stage's netlist,
+it falls in the clock-tree stage, from 1,198 SLVT cells of 32,057 placed
+to 328 of 35,081: the buffers that placement put at the ports are SLVT
+(407 ``BUFx3_ASAP7_75t_SL``), and the setup repair after the tree sizes
+all cells together for slack and area, which this time resized 10,965
+cells, 6,256 of them by threshold voltage, and removed 467 buffers
+(``cts.log``). The routed database keeps 319.
 
 Power and IR drop
 -----------------
