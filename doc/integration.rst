@@ -583,8 +583,9 @@ Different:
 - Clock insertion (run 11, own targets script on sign-off's extraction):
   ``clk_core`` 281.8 ps at SS and 151.2 ps at FF, mean over 8,598
   registers, within 0.6 ps of the first stepping's, so a parent balanced
-  for the steppings needs no change for it; ``clk_cfg`` 104.3 ps and
-  57.6 ps, 31 ps and 15 ps less than the steppings'. The spread over all
+  for the steppings needs no change on ``clk_core``; ``clk_cfg`` 104.3 ps
+  and 57.6 ps, about 32 ps and 15 ps less than the steppings', which the
+  register port's parent registers see (its budget is 4,500 ps outside). The spread over all
   registers is 71.6 ps against 33.5 ps (sign-off), inside the block; the
   port registers stand within 11.7 ps of the mean at SS and 7.0 ps at FF.
   The Liberty views carry the grade's own insertion delays.
