@@ -170,7 +170,8 @@ Sign-off cuts the die into 17 x 14 windows of about 10 um and runs the
 deck on 48 of them, drawn by ``--seed``. On the clean build at 35c763a the
 runs were ``signoff run signoff/conwy_bpu.toml --only drc --seed N -j 3 --out
 build/release/drc_conwy_bpu_seedN`` for seeds 1 to 16, two at a time (8 to
-11 minutes each). ``scripts/drc_windows.py`` reads the windows that each run
+11 minutes each); seeds 17 to 26 ran later on the same build, three at a
+time, after this record was first committed. ``scripts/drc_windows.py`` reads the windows that each run
 left in its ``drc/`` folder and places each on the grid; its table is
 ``drc_windows_conwy_bpu.csv`` beside this record (run, window file, column,
 row).
@@ -250,15 +251,55 @@ row).
      - pass
      - 2
      - 162
+   * - seed 17
+     - pass
+     - 4
+     - 166
+   * - seed 18
+     - pass
+     - 3
+     - 169
+   * - seed 19
+     - pass
+     - 2
+     - 171
+   * - seed 20
+     - pass
+     - 1
+     - 172
+   * - seed 21
+     - pass
+     - 1
+     - 173
+   * - seed 22
+     - pass
+     - 2
+     - 175
+   * - seed 23
+     - pass
+     - 0
+     - 175
+   * - seed 24
+     - pass
+     - 1
+     - 176
+   * - seed 25
+     - pass
+     - 1
+     - 177
+   * - seed 26
+     - pass
+     - 1
+     - 178
 
 Every draw passed (``drc`` 3 of 3 items), and no draw found a fault. The
-draws cover 162 of the 238 windows, not all of them. The sign-off command's
+draws cover 178 of the 238 windows, not all of them. The sign-off command's
 drc check states that on a large block the draw favours windows that hold
-more wires, and after the sixth seed each further draw added two new
-windows or fewer. The 76 windows never drawn lie mostly over the macro rows
+more wires, and after the sixth seed each further draw added four new
+windows or fewer, and one or two from seed 19 on. The 60 windows never drawn lie mostly over the macro rows
 (rows 0 to 3 and 9 to 13 of the grid, that is the south and north edges),
-where little signal wire runs; by the placed DEF they hold 839 of the
-35,502 placed standard cells (2.4%), those in the channels between macros.
+where little signal wire runs; by the placed DEF they hold 407 of the
+35,502 placed standard cells (1.1%), those in the channels between macros.
 They stay unchecked by the deck, an open item of this release, since the
 command has no way to name a window and further seeds add about one window
 each. Their columns and rows are listed by ``scripts/drc_windows.py`` (``not
@@ -299,7 +340,8 @@ windows are counted on their own (``drc_windows_conwy_bpu_eco.csv``):
      - 121
 
 The ECO's five draws cover 121 of its 238 windows. Counted together with
-the first stepping's draws, they add 4 windows to its 162, 166 in all.
+the first stepping's draws of seeds 1 to 16, they added 4 windows to its
+162; with seeds 1 to 26 they add none to its 178.
 
 Release runs
 ------------

@@ -863,3 +863,483 @@ seed16,window6.gds,10,6
 seed16,window7.gds,1,4
 seed16,window8.gds,13,5
 seed16,window9.gds,12,5
+seed17,window0.gds,2,5
+seed17,window1.gds,1,6
+seed17,window10.gds,4,8
+seed17,window11.gds,7,4
+seed17,window12.gds,11,4
+seed17,window13.gds,11,8
+seed17,window14.gds,5,4
+seed17,window15.gds,6,5
+seed17,window16.gds,5,5
+seed17,window17.gds,11,2
+seed17,window18.gds,12,7
+seed17,window19.gds,3,7
+seed17,window2.gds,6,8
+seed17,window20.gds,9,7
+seed17,window21.gds,13,7
+seed17,window22.gds,0,6
+seed17,window23.gds,14,4
+seed17,window24.gds,3,5
+seed17,window25.gds,5,2
+seed17,window26.gds,4,9
+seed17,window27.gds,8,5
+seed17,window28.gds,6,6
+seed17,window29.gds,3,4
+seed17,window3.gds,1,5
+seed17,window30.gds,7,7
+seed17,window31.gds,5,7
+seed17,window32.gds,0,8
+seed17,window33.gds,7,10
+seed17,window34.gds,14,9
+seed17,window35.gds,11,9
+seed17,window36.gds,3,9
+seed17,window37.gds,7,12
+seed17,window38.gds,8,0
+seed17,window39.gds,11,0
+seed17,window4.gds,11,6
+seed17,window40.gds,14,0
+seed17,window41.gds,4,11
+seed17,window42.gds,4,10
+seed17,window43.gds,15,10
+seed17,window44.gds,11,11
+seed17,window45.gds,1,10
+seed17,window46.gds,12,11
+seed17,window47.gds,0,2
+seed17,window5.gds,2,7
+seed17,window6.gds,14,6
+seed17,window7.gds,3,6
+seed17,window8.gds,12,5
+seed17,window9.gds,5,8
+seed18,window0.gds,2,6
+seed18,window1.gds,1,6
+seed18,window10.gds,13,8
+seed18,window11.gds,8,8
+seed18,window12.gds,11,8
+seed18,window13.gds,8,7
+seed18,window14.gds,9,5
+seed18,window15.gds,10,4
+seed18,window16.gds,7,8
+seed18,window17.gds,5,5
+seed18,window18.gds,14,8
+seed18,window19.gds,4,5
+seed18,window2.gds,12,6
+seed18,window20.gds,4,4
+seed18,window21.gds,6,4
+seed18,window22.gds,14,7
+seed18,window23.gds,8,2
+seed18,window24.gds,14,4
+seed18,window25.gds,9,4
+seed18,window26.gds,10,7
+seed18,window27.gds,11,7
+seed18,window28.gds,16,7
+seed18,window29.gds,8,5
+seed18,window3.gds,11,6
+seed18,window30.gds,16,6
+seed18,window31.gds,8,9
+seed18,window32.gds,5,9
+seed18,window33.gds,6,6
+seed18,window34.gds,7,7
+seed18,window35.gds,5,7
+seed18,window36.gds,8,12
+seed18,window37.gds,12,9
+seed18,window38.gds,16,9
+seed18,window39.gds,8,13
+seed18,window4.gds,13,5
+seed18,window40.gds,4,7
+seed18,window41.gds,1,8
+seed18,window42.gds,7,11
+seed18,window43.gds,4,6
+seed18,window44.gds,8,0
+seed18,window45.gds,4,11
+seed18,window46.gds,4,3
+seed18,window47.gds,12,12
+seed18,window5.gds,7,9
+seed18,window6.gds,5,8
+seed18,window7.gds,4,8
+seed18,window8.gds,7,4
+seed18,window9.gds,11,4
+seed19,window0.gds,2,6
+seed19,window1.gds,2,5
+seed19,window10.gds,7,9
+seed19,window11.gds,9,8
+seed19,window12.gds,5,8
+seed19,window13.gds,12,4
+seed19,window14.gds,11,4
+seed19,window15.gds,9,5
+seed19,window16.gds,10,4
+seed19,window17.gds,5,4
+seed19,window18.gds,14,8
+seed19,window19.gds,11,2
+seed19,window2.gds,12,6
+seed19,window20.gds,12,7
+seed19,window21.gds,14,7
+seed19,window22.gds,8,2
+seed19,window23.gds,13,7
+seed19,window24.gds,3,5
+seed19,window25.gds,5,2
+seed19,window26.gds,10,7
+seed19,window27.gds,11,7
+seed19,window28.gds,15,6
+seed19,window29.gds,11,5
+seed19,window3.gds,11,6
+seed19,window30.gds,3,8
+seed19,window31.gds,16,7
+seed19,window32.gds,8,5
+seed19,window33.gds,5,9
+seed19,window34.gds,0,7
+seed19,window35.gds,0,8
+seed19,window36.gds,7,10
+seed19,window37.gds,12,9
+seed19,window38.gds,11,9
+seed19,window39.gds,3,9
+seed19,window4.gds,1,7
+seed19,window40.gds,8,6
+seed19,window41.gds,0,4
+seed19,window42.gds,9,9
+seed19,window43.gds,11,13
+seed19,window44.gds,5,11
+seed19,window45.gds,14,0
+seed19,window46.gds,4,0
+seed19,window47.gds,6,10
+seed19,window5.gds,2,4
+seed19,window6.gds,10,6
+seed19,window7.gds,2,7
+seed19,window8.gds,14,6
+seed19,window9.gds,3,6
+seed20,window0.gds,2,6
+seed20,window1.gds,2,5
+seed20,window10.gds,13,5
+seed20,window11.gds,4,8
+seed20,window12.gds,12,4
+seed20,window13.gds,14,5
+seed20,window14.gds,10,8
+seed20,window15.gds,11,4
+seed20,window16.gds,13,8
+seed20,window17.gds,8,4
+seed20,window18.gds,8,8
+seed20,window19.gds,9,5
+seed20,window2.gds,1,6
+seed20,window20.gds,5,4
+seed20,window21.gds,6,5
+seed20,window22.gds,14,8
+seed20,window23.gds,11,2
+seed20,window24.gds,12,7
+seed20,window25.gds,4,5
+seed20,window26.gds,6,4
+seed20,window27.gds,6,7
+seed20,window28.gds,9,7
+seed20,window29.gds,14,7
+seed20,window3.gds,6,8
+seed20,window30.gds,11,7
+seed20,window31.gds,7,5
+seed20,window32.gds,16,7
+seed20,window33.gds,8,5
+seed20,window34.gds,16,6
+seed20,window35.gds,7,7
+seed20,window36.gds,5,7
+seed20,window37.gds,0,8
+seed20,window38.gds,8,11
+seed20,window39.gds,2,8
+seed20,window4.gds,12,6
+seed20,window40.gds,14,9
+seed20,window41.gds,11,9
+seed20,window42.gds,4,7
+seed20,window43.gds,8,1
+seed20,window44.gds,2,3
+seed20,window45.gds,9,3
+seed20,window46.gds,15,0
+seed20,window47.gds,10,3
+seed20,window5.gds,1,7
+seed20,window6.gds,2,4
+seed20,window7.gds,10,6
+seed20,window8.gds,2,7
+seed20,window9.gds,13,6
+seed21,window0.gds,2,6
+seed21,window1.gds,2,5
+seed21,window10.gds,13,6
+seed21,window11.gds,7,9
+seed21,window12.gds,12,5
+seed21,window13.gds,13,4
+seed21,window14.gds,12,4
+seed21,window15.gds,14,5
+seed21,window16.gds,8,8
+seed21,window17.gds,11,8
+seed21,window18.gds,9,6
+seed21,window19.gds,7,8
+seed21,window2.gds,1,6
+seed21,window20.gds,12,7
+seed21,window21.gds,4,5
+seed21,window22.gds,4,4
+seed21,window23.gds,6,4
+seed21,window24.gds,14,7
+seed21,window25.gds,15,9
+seed21,window26.gds,13,7
+seed21,window27.gds,3,5
+seed21,window28.gds,9,4
+seed21,window29.gds,10,7
+seed21,window3.gds,11,6
+seed21,window30.gds,15,6
+seed21,window31.gds,7,5
+seed21,window32.gds,3,8
+seed21,window33.gds,16,7
+seed21,window34.gds,8,9
+seed21,window35.gds,5,9
+seed21,window36.gds,5,7
+seed21,window37.gds,0,8
+seed21,window38.gds,5,6
+seed21,window39.gds,11,1
+seed21,window4.gds,1,7
+seed21,window40.gds,3,9
+seed21,window41.gds,1,8
+seed21,window42.gds,16,5
+seed21,window43.gds,8,10
+seed21,window44.gds,11,0
+seed21,window45.gds,4,10
+seed21,window46.gds,15,10
+seed21,window47.gds,16,1
+seed21,window5.gds,2,4
+seed21,window6.gds,10,6
+seed21,window7.gds,10,5
+seed21,window8.gds,14,6
+seed21,window9.gds,1,4
+seed22,window0.gds,2,6
+seed22,window1.gds,2,5
+seed22,window10.gds,12,4
+seed22,window11.gds,10,8
+seed22,window12.gds,11,4
+seed22,window13.gds,8,8
+seed22,window14.gds,11,8
+seed22,window15.gds,8,7
+seed22,window16.gds,9,6
+seed22,window17.gds,9,5
+seed22,window18.gds,10,4
+seed22,window19.gds,12,8
+seed22,window2.gds,1,5
+seed22,window20.gds,6,5
+seed22,window21.gds,5,5
+seed22,window22.gds,6,7
+seed22,window23.gds,0,6
+seed22,window24.gds,3,5
+seed22,window25.gds,5,2
+seed22,window26.gds,11,7
+seed22,window27.gds,15,6
+seed22,window28.gds,8,3
+seed22,window29.gds,7,5
+seed22,window3.gds,11,6
+seed22,window30.gds,8,9
+seed22,window31.gds,5,9
+seed22,window32.gds,3,4
+seed22,window33.gds,0,7
+seed22,window34.gds,15,7
+seed22,window35.gds,0,8
+seed22,window36.gds,2,8
+seed22,window37.gds,11,9
+seed22,window38.gds,16,5
+seed22,window39.gds,4,6
+seed22,window4.gds,1,7
+seed22,window40.gds,7,13
+seed22,window41.gds,12,13
+seed22,window42.gds,15,10
+seed22,window43.gds,15,13
+seed22,window44.gds,2,1
+seed22,window45.gds,6,10
+seed22,window46.gds,15,3
+seed22,window47.gds,7,1
+seed22,window5.gds,2,4
+seed22,window6.gds,14,6
+seed22,window7.gds,13,6
+seed22,window8.gds,12,5
+seed22,window9.gds,5,8
+seed23,window0.gds,6,8
+seed23,window1.gds,1,5
+seed23,window10.gds,9,8
+seed23,window11.gds,5,8
+seed23,window12.gds,14,5
+seed23,window13.gds,10,8
+seed23,window14.gds,7,4
+seed23,window15.gds,8,4
+seed23,window16.gds,8,7
+seed23,window17.gds,9,6
+seed23,window18.gds,9,5
+seed23,window19.gds,5,4
+seed23,window2.gds,12,6
+seed23,window20.gds,12,8
+seed23,window21.gds,5,5
+seed23,window22.gds,6,7
+seed23,window23.gds,8,2
+seed23,window24.gds,15,9
+seed23,window25.gds,0,5
+seed23,window26.gds,9,4
+seed23,window27.gds,11,7
+seed23,window28.gds,8,3
+seed23,window29.gds,16,7
+seed23,window3.gds,2,4
+seed23,window30.gds,8,5
+seed23,window31.gds,5,3
+seed23,window32.gds,16,8
+seed23,window33.gds,6,9
+seed23,window34.gds,3,4
+seed23,window35.gds,15,7
+seed23,window36.gds,7,7
+seed23,window37.gds,15,5
+seed23,window38.gds,8,11
+seed23,window39.gds,14,9
+seed23,window4.gds,10,5
+seed23,window40.gds,12,9
+seed23,window41.gds,11,9
+seed23,window42.gds,5,1
+seed23,window43.gds,9,9
+seed23,window44.gds,14,0
+seed23,window45.gds,5,12
+seed23,window46.gds,5,13
+seed23,window47.gds,15,10
+seed23,window5.gds,2,7
+seed23,window6.gds,1,4
+seed23,window7.gds,13,6
+seed23,window8.gds,7,9
+seed23,window9.gds,12,5
+seed24,window0.gds,2,6
+seed24,window1.gds,6,8
+seed24,window10.gds,5,8
+seed24,window11.gds,13,4
+seed24,window12.gds,12,4
+seed24,window13.gds,14,5
+seed24,window14.gds,11,4
+seed24,window15.gds,12,8
+seed24,window16.gds,5,5
+seed24,window17.gds,12,7
+seed24,window18.gds,4,5
+seed24,window19.gds,4,4
+seed24,window2.gds,1,5
+seed24,window20.gds,6,7
+seed24,window21.gds,9,7
+seed24,window22.gds,14,7
+seed24,window23.gds,13,7
+seed24,window24.gds,5,2
+seed24,window25.gds,4,9
+seed24,window26.gds,7,5
+seed24,window27.gds,5,3
+seed24,window28.gds,6,9
+seed24,window29.gds,5,7
+seed24,window3.gds,12,6
+seed24,window30.gds,8,12
+seed24,window31.gds,11,3
+seed24,window32.gds,2,8
+seed24,window33.gds,16,9
+seed24,window34.gds,11,1
+seed24,window35.gds,8,13
+seed24,window36.gds,5,1
+seed24,window37.gds,4,7
+seed24,window38.gds,0,4
+seed24,window39.gds,12,10
+seed24,window4.gds,2,4
+seed24,window40.gds,4,6
+seed24,window41.gds,11,10
+seed24,window42.gds,11,13
+seed24,window43.gds,4,11
+seed24,window44.gds,7,13
+seed24,window45.gds,5,0
+seed24,window46.gds,7,2
+seed24,window47.gds,9,12
+seed24,window5.gds,2,7
+seed24,window6.gds,1,4
+seed24,window7.gds,13,6
+seed24,window8.gds,13,5
+seed24,window9.gds,3,6
+seed25,window0.gds,2,5
+seed25,window1.gds,10,6
+seed25,window10.gds,7,4
+seed25,window11.gds,11,4
+seed25,window12.gds,13,8
+seed25,window13.gds,11,8
+seed25,window14.gds,8,7
+seed25,window15.gds,9,5
+seed25,window16.gds,7,8
+seed25,window17.gds,12,8
+seed25,window18.gds,5,5
+seed25,window19.gds,14,8
+seed25,window2.gds,2,7
+seed25,window20.gds,12,7
+seed25,window21.gds,4,4
+seed25,window22.gds,14,7
+seed25,window23.gds,0,5
+seed25,window24.gds,13,7
+seed25,window25.gds,0,6
+seed25,window26.gds,14,4
+seed25,window27.gds,9,4
+seed25,window28.gds,4,9
+seed25,window29.gds,10,7
+seed25,window3.gds,1,4
+seed25,window30.gds,8,3
+seed25,window31.gds,5,3
+seed25,window32.gds,16,8
+seed25,window33.gds,3,4
+seed25,window34.gds,0,7
+seed25,window35.gds,8,12
+seed25,window36.gds,8,11
+seed25,window37.gds,16,9
+seed25,window38.gds,5,1
+seed25,window39.gds,12,10
+seed25,window4.gds,13,6
+seed25,window40.gds,9,9
+seed25,window41.gds,11,10
+seed25,window42.gds,14,0
+seed25,window43.gds,2,0
+seed25,window44.gds,4,10
+seed25,window45.gds,7,3
+seed25,window46.gds,4,0
+seed25,window47.gds,15,0
+seed25,window5.gds,13,5
+seed25,window6.gds,9,8
+seed25,window7.gds,4,8
+seed25,window8.gds,13,4
+seed25,window9.gds,14,5
+seed26,window0.gds,2,6
+seed26,window1.gds,2,5
+seed26,window10.gds,7,9
+seed26,window11.gds,9,8
+seed26,window12.gds,4,8
+seed26,window13.gds,13,4
+seed26,window14.gds,7,4
+seed26,window15.gds,11,4
+seed26,window16.gds,8,8
+seed26,window17.gds,8,7
+seed26,window18.gds,6,5
+seed26,window19.gds,6,4
+seed26,window2.gds,1,6
+seed26,window20.gds,9,7
+seed26,window21.gds,14,7
+seed26,window22.gds,15,9
+seed26,window23.gds,0,5
+seed26,window24.gds,13,7
+seed26,window25.gds,11,7
+seed26,window26.gds,7,5
+seed26,window27.gds,16,6
+seed26,window28.gds,6,6
+seed26,window29.gds,8,12
+seed26,window3.gds,1,5
+seed26,window30.gds,0,8
+seed26,window31.gds,11,3
+seed26,window32.gds,8,11
+seed26,window33.gds,14,9
+seed26,window34.gds,12,9
+seed26,window35.gds,8,13
+seed26,window36.gds,4,7
+seed26,window37.gds,1,8
+seed26,window38.gds,12,10
+seed26,window39.gds,9,9
+seed26,window4.gds,12,6
+seed26,window40.gds,7,12
+seed26,window41.gds,8,0
+seed26,window42.gds,8,1
+seed26,window43.gds,4,10
+seed26,window44.gds,4,3
+seed26,window45.gds,15,0
+seed26,window46.gds,1,1
+seed26,window47.gds,3,0
+seed26,window5.gds,1,7
+seed26,window6.gds,2,4
+seed26,window7.gds,10,6
+seed26,window8.gds,2,7
+seed26,window9.gds,13,5
