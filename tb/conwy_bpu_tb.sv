@@ -1,5 +1,5 @@
 // Self-checking top-level testbench of the branch prediction unit.
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 package bpu_tb_pkg;
   import bpu_pkg::*;
@@ -643,9 +643,15 @@ module conwy_bpu_tb;
     end
   end
 
+  // clk_core's edges lie on the picosecond grid and clk_cfg's half a
+  // picosecond off it, so that no edge of one clock falls at the time of an
+  // edge of the other. The bench's processes woken by the two clocks (the
+  // register host on clk_cfg, the back end and the test sequences on
+  // clk_core) then never run in the same time step, and their order cannot
+  // depend on the simulator.
   initial begin
     clk_cfg = 1'b0;
-    #(3.3);
+    #(3.3005);
     forever begin
       #(cfg_period_ns / 2.0) clk_cfg = 1'b1;
       last_cfg_rise = $realtime;
