@@ -356,7 +356,7 @@ transfer once ``cfg_ack`` is low again.
      - ``STATUS``
      - read
      - 0
-     - [0] a register write or a sweep is in progress. [4:1] live checkpoints. [8:5] epoch. [9] level 0 holds a current block. Other bits read 0.
+     - [0] a register write or a sweep is in progress, which always reads 0 at the port (below). [4:1] live checkpoints. [8:5] epoch. [9] level 0 holds a current block. Other bits read 0.
    * - 3
      - ``BLOCKS``
      - read, write
@@ -394,8 +394,16 @@ A request that arrives while a sweep or another write is in progress waits
 for its end, and ``w`` is then the first cycle in which the core side sees it
 and is free. A read captures its data in ``w`` and raises the acknowledge on
 the core side in ``w+1``. A redirect during an ``INVAL`` sweep is applied in
-``r+1`` as usual, and level 0 reads its macros again in ``s``. Counters count while a write is in progress. A write to a
-counter presets it, and a transfer in the same cycle is not counted.
+``r+1`` as usual, and level 0 reads its macros again in ``s``. Counters count
+while a write is in progress. A write to a counter presets it, and an event
+counted at the edge that applies the preset is lost: a transfer in ``w+5``,
+or a redirect offered in ``w+4``, whose count falls at the edge that ends
+``r+1``.
+
+Because a read waits for every write and sweep to end (the reset sweep too),
+and the port carries one transfer at a time, ``STATUS[0]`` always reads 0
+at the port. A host learns that a write and its sweep are over from the
+write's acknowledge, which is raised in ``s``.
 
 Cycle rules
 -----------
