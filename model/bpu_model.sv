@@ -156,6 +156,7 @@ package bpu_model_pkg;
     bit [31:0] blocks_count;
     bit [31:0] overrides_count;
     bit [31:0] redirects_count;
+    bit redirect_to_count;             // registered redirect, counted at the next edge
     bit [3:0] epoch;
 
     // TABLES
@@ -307,6 +308,7 @@ package bpu_model_pkg;
       blocks_count = 0;
       overrides_count = 0;
       redirects_count = 0;
+      redirect_to_count = 0;
       epoch = 0;
       foreach (l0[i, j]) l0[i][j] = '0;
       foreach (l0_writer[i, j]) l0_writer[i][j] = '0;
@@ -1089,6 +1091,8 @@ package bpu_model_pkg;
       upd1 = upd;
 
       // east queue and counters
+      if (redirect_to_count) redirects_count++;
+      redirect_to_count = rdr_valid;
       if (transfer) begin
         model_msg_t head;
         head = east.pop_front();
@@ -1107,7 +1111,6 @@ package bpu_model_pkg;
       end
       if (rdr_valid) begin
         epoch = epoch + 4'd1;
-        redirects_count++;
         if (x < SWEEP_CYCLES) begin
           redirect_kept_valid = 1;
           redirect_kept = rdr;
