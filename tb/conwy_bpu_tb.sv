@@ -1334,6 +1334,68 @@ module conwy_bpu_tb;
     end
   endfunction
 
+  // COUNTER PRESET CASES
+  localparam int PRESET_OFF = 0;
+  localparam int PRESET_HOLD = 1;
+  localparam int PRESET_TRANSFER = 2;
+  localparam int PRESET_REDIRECT = 3;
+  localparam int PRESET_BEFORE_RESET = 4;
+  localparam int PRESET_SWEEP = 5;
+
+  int preset_mode = PRESET_OFF;
+  int preset_offset = 0;                 // event cycle less w
+  bit preset_head_override = 0;
+  bit east_held = 0;
+  int preset_event = -1;
+  bit sweep_end_seen = 0;
+  bit [31:0] sweep_end_redirects = '0;
+
+  // Redirect to the program entry under an id that is not live, so every checkpoint is freed.
+  function automatic void restart_redirect(int x);
+    rdr_t r;
+    r = '0;
+    for (int k = 15; k >= 0; k--) if (!model.is_live_id(4'(k)) && 4'(k) != model.id_counter) r.ckpt_id = 4'(k);
+    r.target = prog.entry;
+    r.taken = 1'b1;
+    r.kind = TYPE_JUMP;
+    exec_pc = prog.entry;
+    prog.restart();
+    send_redirect(x, r);
+    preset_event = x;
+  endfunction
+
+  // Runs after the back end in the same negedge, so it overrides pred_ready and rdr_valid.
+  function automatic void preset_drive(int x);
+    pred_t head;
+    bit wanted;
+    bit due;
+    head = model.pred_data_out();
+    wanted = model.pred_valid_out() && head.override == preset_head_override;
+    due = write_anchored && model.write_active && x == model.write_w + preset_offset;
+    case (preset_mode)
+      PRESET_HOLD: begin
+        if (wanted) east_held = 1;
+        if (east_held) pred_ready = 1'b0;
+      end
+      PRESET_TRANSFER: begin
+        pred_ready = due;
+        if (due && wanted) preset_event = x;
+      end
+      PRESET_REDIRECT: if (due) restart_redirect(x);
+      PRESET_BEFORE_RESET: begin
+        restart_redirect(x);
+        preset_mode = PRESET_OFF;
+      end
+      PRESET_SWEEP: begin
+        if (x == SWEEP_CYCLES) begin
+          sweep_end_redirects = model.reg_value(REG_REDIRECTS);
+          sweep_end_seen = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
   // CORE CLOCK
   always @(negedge clk_core) begin
     if (!failed) core_negedge();
@@ -1389,6 +1451,7 @@ module conwy_bpu_tb;
     if (model.error_count != 0) fail({"model: ", model.last_error});
 
     backend_drive(x);
+    if (preset_mode != PRESET_OFF) preset_drive(x);
     if (sustained_run) count_lost_cycle(x);
   endfunction
 
@@ -1969,6 +2032,121 @@ module conwy_bpu_tb;
     for (int a = 0; a < 16; a++) read_and_check(4'(a));
     wait_cycles(300);
     cfg_read_reg(REG_CTRL, value);
+    check_counter_presets();
+  endtask
+
+  // Write to a counter with one event of its own placed in w+offset. The model must give the value
+  // of the interface document and the read must give the model's, so that a rule shared by the model
+  // and the RTL cannot pass. +redirect_count_edge=0 expects a redirect to count at the edge that ends r.
+  task automatic preset_case(bit [3:0] addr, int offset, bit [31:0] preset, output bit [31:0] value);
+    int count_edge;
+    bit [31:0] expected;
+    string name;
+    count_edge = offset;
+    if (addr == REG_REDIRECTS) begin
+      count_edge = 1;
+      void'($value$plusargs("redirect_count_edge=%d", count_edge));
+      count_edge += offset;
+    end
+    expected = count_edge > 5 ? preset + 32'd1 : preset;
+    name = $sformatf("counter %0d preset with its event in w+%0d", addr, offset);
+
+    preset_offset = offset;
+    preset_event = -1;
+    preset_mode = addr == REG_REDIRECTS ? PRESET_REDIRECT : PRESET_TRANSFER;
+    cfg_write_reg(addr, preset);
+    wait_cycles(80);
+
+    // The model changes only at clk_core edges, so it is read on a clk_cfg edge.
+    @(posedge clk_cfg);
+    if (preset_event < 0 || preset_event != model.write_w + offset) fail({name, ": the event was not placed"});
+    if (model.reg_value(addr) != expected) begin
+      $display("MISMATCH %s: model %h, interface document %h", name, model.reg_value(addr), expected);
+      fail("counter preset in the model");
+    end
+
+    // The host compares the read with the model, and exactly while the value holds still.
+    cfg_read_reg(addr, value);
+    if (read_values.size() != 1) fail({name, ": the counter changed while traffic was frozen"});
+  endtask
+
+  // The east edge is held once a message of the counter's kind is at the head of the queue, and
+  // released only in w+offset.
+  task automatic transfer_case(bit [3:0] addr, int offset, bit [31:0] preset, output bit [31:0] value);
+    int waited;
+    preset_head_override = addr == REG_OVERRIDES;
+    east_held = 0;
+    preset_mode = PRESET_HOLD;
+    waited = 0;
+    while (!east_held && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    require(east_held, $sformatf("no message for counter %0d reached the head of the east queue", addr));
+    traffic_on = 0;
+    wait_cycles(40);
+    preset_case(addr, offset, preset, value);
+    preset_mode = PRESET_OFF;
+    east_held = 0;
+    traffic_on = 1;
+    wait_cycles(100);
+  endtask
+
+  task automatic check_counter_presets();
+    bit [31:0] blocks_read [3];
+    bit [31:0] overrides_read [3];
+    bit [31:0] redirects_read [3];
+    bit [31:0] sweep_read;
+    bit [31:0] after_read;
+    int sweep_edge;
+
+    // overrides of most taken blocks
+    cfg_write_reg(REG_CTRL, 32'h5);
+    cfg_write_reg(REG_INVAL, 32'h1);
+    wait_cycles(300);
+
+    // a transfer next to the preset
+    for (int k = 0; k < 3; k++) transfer_case(REG_BLOCKS, k + 4, 32'h0100_0040 + 32'h10 * k, blocks_read[k]);
+    for (int k = 0; k < 3; k++) transfer_case(REG_OVERRIDES, k + 4, 32'h0200_0040 + 32'h10 * k, overrides_read[k]);
+
+    // A core reset leaves no checkpoint live and no update waiting, so a redirect can restart the program.
+    traffic_on = 0;
+    core_reset(4, 0.75);
+    wait_idle();
+    for (int k = 0; k < 3; k++) preset_case(REG_REDIRECTS, k + 4, 32'h0300_0040 + 32'h10 * k, redirects_read[k]);
+    preset_mode = PRESET_OFF;
+
+    // a redirect just ahead of a core reset, then one in the last sweep cycle
+    wait_cycles(1);
+    preset_mode = PRESET_BEFORE_RESET;
+    core_reset(4, 0.2);
+    schedule_boot(SWEEP_CYCLES - 1, prog.entry);
+    sweep_end_seen = 0;
+    preset_mode = PRESET_SWEEP;
+    wait_out_of_reset();
+    cfg_read_reg(REG_REDIRECTS, sweep_read);
+    cfg_read_reg(REG_REDIRECTS, after_read);
+    preset_mode = PRESET_OFF;
+    sweep_edge = 1;
+    void'($value$plusargs("redirect_count_edge=%d", sweep_edge));
+    if (last_redirect != SWEEP_CYCLES - 1 || !sweep_end_seen) fail("the redirect in the last sweep cycle was not placed");
+    if (sweep_end_redirects != (sweep_edge == 0 ? 32'd1 : 32'd0) || sweep_read != sweep_end_redirects ||
+        after_read != 32'd1) begin
+      $display("MISMATCH REDIRECTS after a core reset: model %h in cycle %0d, read %h then %h", sweep_end_redirects,
+               SWEEP_CYCLES, sweep_read, after_read);
+      fail("REDIRECTS after a core reset");
+    end
+
+    $display("INFO counter presets read after one event in w+4, w+5, w+6: BLOCKS %h %h %h, OVERRIDES %h %h %h, REDIRECTS %h %h %h",
+             blocks_read[0], blocks_read[1], blocks_read[2], overrides_read[0], overrides_read[1], overrides_read[2],
+             redirects_read[0], redirects_read[1], redirects_read[2]);
+    $display("INFO REDIRECTS after a core reset with a redirect in the last sweep cycle: %h in cycle %0d, then %h",
+             sweep_read, SWEEP_CYCLES, after_read);
+
+    // traffic again from the program entry
+    traffic_on = 1;
+    wait_cycles(600);
+    freeze_and_read_counters();
   endtask
 
   // Core reset cases: minimum length alone and with the register-port reset,
