@@ -35,7 +35,7 @@ STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard flow/levels/$(LEVEL).tcl)
 
 .PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
-  check-floorplan-bad test-check-floorplan check-pin-table-bad check-drc-windows-bad drc-windows integration-readback clean FORCE
+  check-floorplan-bad test-check-floorplan check-pin-table-bad check-drc-windows-bad drc-windows integration-readback regress regress-commit regress-bad clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
@@ -308,6 +308,61 @@ excerpts:
 
 excerpts-eco:
 	scripts/excerpts.sh $(LOG) build/signoff/$(DESIGN)_eco $(DESIGN)_eco
+
+# REGRESSION
+# Every run of the bench over many seeds, in Verilator and in the simulator,
+# into $(REGRESS)/results.csv and summary.txt. CI does not run it.
+REGRESS ?= build/regress
+REGRESS_DESIGN ?= design.json
+REGRESS_MODELS ?= model/fakeregfile_128x64.sv model/fakeram_256x64.sv
+REGRESS_CELLS ?= $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+SEEDS ?= 1-50
+LONG_SEEDS ?= 1-10
+LONG_TESTS ?= workload sustained
+JOBS ?= 8
+RUN_TIMEOUT ?= 120
+SIMS ?= verilator $(SIM_NAME)
+BENCH_REPLACE ?=
+regress_options = --out $(REGRESS) --design $(REGRESS_DESIGN) --models "$(REGRESS_MODELS)" \
+  --cells "$(REGRESS_CELLS)" --seeds "$(SEEDS)" --long-seeds "$(LONG_SEEDS)" --long-tests "$(LONG_TESTS)" \
+  --jobs $(JOBS) --timeout $(RUN_TIMEOUT) --sims "$(SIMS)" --errors "$(SIM_NAME)=$(SIM_ERROR_LINES)" \
+  $(addprefix --replace ,$(BENCH_REPLACE))
+
+# The table judges every row, so the batch's own exit status is left aside.
+regress_batch = $(call simulate_batch,$(REGRESS)/files.f,$$(cat $(REGRESS)/top.txt),$(REGRESS)/rows.txt,$(REGRESS)/$(SIM_NAME),$(JOBS),$(RUN_TIMEOUT))
+regress:
+	python3 scripts/regress.py plan $(regress_options)
+	$(if $(filter verilator,$(SIMS)),python3 scripts/regress.py verilator $(regress_options))
+	$(if $(filter $(SIM_NAME),$(SIMS)),-$(regress_batch))
+	python3 scripts/regress.py table $(regress_options)
+
+# The bench of another commit, with the RTL and model as checked out:
+# make regress-commit COMMIT=f507e69
+regress-commit:
+	mkdir -p build/regress_$(COMMIT)/bench
+	git show $(COMMIT):tb/conwy_bpu_tb.sv > build/regress_$(COMMIT)/bench/conwy_bpu_tb.sv
+	$(MAKE) regress REGRESS=build/regress_$(COMMIT) \
+	  BENCH_REPLACE=tb/conwy_bpu_tb.sv=build/regress_$(COMMIT)/bench/conwy_bpu_tb.sv
+
+# A stand-in bench that fails in known ways at known seeds, then one that
+# does not compile, then a lost log. Each must fail the regression.
+REGRESS_BAD := tests/cases/regress_fake_bench
+regress_bad_options = REGRESS_DESIGN=$(REGRESS_BAD)/design.json REGRESS_MODELS= REGRESS_CELLS= SEEDS=1-4 \
+  LONG_SEEDS=1-2 LONG_TESTS=soak RUN_TIMEOUT=5 SIMS="verilator $(SIM_NAME)"
+regress-bad:
+	! $(MAKE) regress REGRESS=build/regress_bad $(regress_bad_options)
+	diff $(REGRESS_BAD)/summary.txt build/regress_bad/summary.txt
+	grep -q '^steady,3,verilator,fail,"BENCH FAIL target .*",MISMATCH cycle 100 field target' build/regress_bad/results.csv
+	! $(MAKE) regress REGRESS=build/regress_broken $(regress_bad_options) \
+	  BENCH_REPLACE=$(REGRESS_BAD)/fake_tb.sv=$(REGRESS_BAD)/broken_tb.sv
+	grep -q '^REGRESS FAIL: 38 runs, 38 failed' build/regress_broken/summary.txt
+	grep -q '^steady,1,verilator,build-failed,' build/regress_broken/results.csv
+	rm build/regress_bad/verilator/0.log
+	! python3 scripts/regress.py table --out build/regress_bad --sims "verilator $(SIM_NAME)" \
+	  --errors "$(SIM_NAME)=$(SIM_ERROR_LINES)" > /dev/null
+	grep -q '^steady,1,verilator,no-log,' build/regress_bad/results.csv
+	@echo "PASS: the regression fails on each bad run"
 
 # CHECKS
 ci:
