@@ -14,7 +14,8 @@ simulate = $(POPPY) sim $(sim_options) -f $(1) --top $(2) $(4) > $(3) 2>&1
 simulate_gates = $(POPPY) sim $(sim_options) -nospecify -f $(1) --top $(2) $(4) > $(3) 2>&1
 
 # REGRESSION
-SIM_NAME := poppy
+# The team simulator's column in the regression tables
+SIM_NAME := simulator
 SIM_ERROR_LINES := ^(ERROR|FATAL):|: error:
 
 # Every row of ROWS (the plusargs of one run) runs on one compile. Row N
