@@ -1809,12 +1809,43 @@ module conwy_bpu_tb;
     require(ras_case_returns_ok >= 1, "f's return was never predicted after a repair");
   endtask
 
+  // Free stretches of the overrides window: traffic on and updates not held. Each is opened and
+  // closed right after a wait_cycle, so the model's counts are read after the cycle's edge.
+  int free_from = -1;
+  int free_blocks_from = 0;
+  int free_cycles = 0;
+  int free_blocks = 0;
+  int free_stretches = 0;
+  int free_bound = 0;
+
+  function automatic void free_stretch_open();
+    free_from = model.cycle;
+    free_blocks_from = int'(model.blocks_count);
+  endfunction
+
+  function automatic void free_stretch_close();
+    int length;
+    int held;
+    length = model.cycle - free_from;
+    held = lat_max + 6;
+    free_cycles += length;
+    free_blocks += int'(model.blocks_count) - free_blocks_from;
+    free_stretches++;
+    if (length > held + 6) free_bound += depth * ((length - held - 6) / (held + 3));
+    free_from = -1;
+  endfunction
+
   // Overrides with every checkpoint live: after training, level 0 is emptied and no longer trained,
   // so the main predictor overrides almost every taken block.
   task automatic run_overrides();
     bit [31:0] status;
     int awaiting;
     int blocks_before;
+    int window_from;
+    int round_start;
+    int release_at;
+    int off_cycles;
+    bit hold_all;
     prog.build_general(prog_rng, 8, 10);
     lat_min = 8;
     lat_max = 10;
@@ -1822,16 +1853,34 @@ module conwy_bpu_tb;
     wait_cycle(3000);
     cfg_write_reg(REG_CTRL, 32'h5);
     cfg_write_reg(REG_INVAL, 32'h1);
-    blocks_before = int'(model.blocks_count);
     lat_min = 2 * depth;
     lat_max = 3 * depth;
-    for (int round = 0; round < 80 && (model.overrides_full < 200 || status_checks < 8); round++) begin
-      wait_cycles(150);
-      hold_until = model.cycle + 170;
+
+    // +hold_all_updates holds every update for the whole window, so the unit must stall.
+    hold_all = $test$plusargs("hold_all_updates");
+    wait_cycle(model.cycle + 1);
+    blocks_before = int'(model.blocks_count);
+    window_from = model.cycle;
+    off_cycles = 0;
+    if (hold_all) hold_until = 32'h7FFF_FFFF;
+    free_stretch_open();
+
+    // rounds of held updates, every third with the traffic frozen for a STATUS check
+    round_start = model.cycle;
+    for (int round = 0; round < 120 && (model.overrides_full < 200 || status_checks < 8 || model.max_live_span < 16);
+         round++) begin
+      wait_cycle(round_start + 150);
+      if (free_from >= 0) free_stretch_close();
+      release_at = round_start + 320;
+      if (!hold_all) hold_until = release_at;
+      round_start += 150;
       if (round % 3 != 2) continue;
-      wait_cycles(200);
+      wait_cycle(release_at);
+      free_stretch_open();
+      wait_cycle(round_start + 200);
+      free_stretch_close();
       traffic_on = 0;
-      wait_cycles(60);
+      wait_cycle(round_start + 260);
       cfg_read_reg(REG_STATUS, status);
       awaiting = ftq.size() + uq.size() + (upd_held ? 1 : 0);
       if (read_values.size() == 1) begin
@@ -1842,11 +1891,28 @@ module conwy_bpu_tb;
         status_checks++;
       end
       traffic_on = 1;
+      wait_cycle(model.cycle + 1);
+      off_cycles += model.cycle - (round_start + 200);
+      free_stretch_open();
+      round_start = model.cycle;
     end
+    if (free_from >= 0) free_stretch_close();
+    $display("INFO window %0d cycles, %0d free in %0d stretches, %0d with traffic off, the rest with updates held",
+             model.cycle - window_from, free_cycles, free_stretches, off_cycles);
+    $display("INFO blocks %0d, %0d of them in the free stretches, which must deliver %0d",
+             int'(model.blocks_count) - blocks_before, free_blocks, free_bound);
     $display("INFO overrides with all checkpoints live %0d of %0d, status checks %0d, longest id span %0d",
              model.overrides_full, overrides_seen, status_checks, model.max_live_span);
+
+    // Liveness bound. While updates flow, a checkpoint is held for 42 cycles at most: an override is
+    // transferred in t+4, its update comes at most 36 cycles later in u, and the slot is free from u+2.
+    // A cycle in which level 0 waits for a checkpoint therefore follows 41 cycles that delivered the 12
+    // live blocks. Any other cycle delivers a block unless it is a restart or its step is replaced by an
+    // override, and no more than three such cycles come in a row, each run followed by three steps.
+    // Every 45 free cycles must then deliver 12 blocks, once the first 42 cycles of a stretch have freed
+    // the checkpoints held over from before it and 6 more allow for a broken run at either end.
+    require(free_blocks >= free_bound, "predictions stopped flowing");
     require(model.overrides_full >= 200, "fewer than 200 overrides with all checkpoints live");
-    require(int'(model.blocks_count) - blocks_before >= 2000, "predictions stopped flowing");
     require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
     cfg_write_reg(REG_CTRL, 32'h7);
     lat_min = 8;
