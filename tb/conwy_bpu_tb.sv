@@ -422,6 +422,44 @@ package bpu_tb_pkg;
       add(pc_at(64'h203, 6), BR_CALL, pc_at(r_window, 0), 0, 0);
     endfunction
 
+    // Return-stack walk: a driver calls a chain of 32 levels twice, then jumps to the entry.
+    // Level k calls a function of its own whose conditional at slot 2 is taken only on the second
+    // pass and jumps to the leaf. The first pass writes the function's return into the target buffer,
+    // so on the second the main predictor takes the return, and the wrong path pops, calls the leaf
+    // from the level and overwrites the entry that the restore repairs, one pointer deeper per level.
+    // Level k holds windows base + 8k and base + 8k + 1, so no target-buffer set holds more than
+    // two of the walk's blocks.
+    longint ras_walk_loop = -1;            // key of the driver's loop conditional
+
+    function bit [45:0] build_ras_walk();
+      longint base;
+      longint level;
+      longint leaf;
+      longint driver;
+      base = 64'h4000;
+      leaf = base + 3;
+      driver = base + 6;
+      for (int k = 0; k < 32; k++) begin
+        level = base + 8 * longint'(k);
+        add(pc_at(level, 1), BR_CALL, pc_at(level + 1, 0), 0, 0);
+        add(pc_at(level, 4), BR_CALL, pc_at(leaf, 0), 0, 0);
+        if (k < 31) add(pc_at(level, 6), BR_CALL, pc_at(level + 8, 0), 0, 0);
+        add(pc_at(level, 7), BR_RET, '0, 0, 0);
+        add(pc_at(level + 1, 2), BR_COND, pc_at(leaf, 0), PAT_SEQ, 16'h0002);
+        add(pc_at(level + 1, 5), BR_RET, '0, 0, 0);
+      end
+      add(pc_at(leaf, 0), BR_RET, '0, 0, 0);
+      add(pc_at(driver, 0), BR_CALL, pc_at(base, 0), 0, 0);
+      add(pc_at(driver, 3), BR_COND, pc_at(driver, 0), PAT_LOOP, 2);
+      add(pc_at(driver, 6), BR_JUMP, entry, 0, 0);
+      ras_walk_loop = longint'(pc_at(driver, 3));
+      return pc_at(driver, 0);
+    endfunction
+
+    function bit ras_walk_done();
+      return counts.exists(ras_walk_loop) && counts[ras_walk_loop] >= 2;
+    endfunction
+
     // Loop of windows whose conditionals at slot 0 go either way at random to the next window.
     // Every block then inserts history bit 1, so each block keeps one index and tag in every table.
     function bit [45:0] build_flat_history(int windows, int trips);
@@ -1791,20 +1829,50 @@ module conwy_bpu_tb;
 
   task automatic run_ras();
     int fewest;
+    int walk;
+    int walk_end;
+    int walk_fewest;
+    bit [45:0] boot_pc;
+    string walk_counts;
     prog.build_general(prog_rng, 4, 6);
     prog.build_ras_case();
     prog.build_ras_recursion(34);
+
+    // +ras_walk=0 leaves the return-stack walk out and boots at the entry
+    walk = 1;
+    void'($value$plusargs("ras_walk=%d", walk));
+    boot_pc = prog.entry;
+    if (walk != 0) boot_pc = prog.build_ras_walk();
     lat_min = 9;
     lat_max = 14;
-    start_traffic();
-    wait_cycle(12000);
+    traffic_on = 1;
+    schedule_boot(0, boot_pc);
+    power_on(6, 5);
+    wait_cycle(SWEEP_CYCLES + 8);
+
+    // walk
+    while (walk != 0 && !prog.ras_walk_done()) wait_cycle(model.cycle + 10);
+    walk_end = model.cycle;
+    if (walk != 0) begin
+      walk_counts = "";
+      walk_fewest = model.ras_repairs_at[0];
+      foreach (model.ras_repairs_at[i]) begin
+        walk_counts = {walk_counts, $sformatf(" %0d", model.ras_repairs_at[i])};
+        if (model.ras_repairs_at[i] < walk_fewest) walk_fewest = model.ras_repairs_at[i];
+      end
+      $display("INFO return-stack walk done in cycle %0d, fewest repairs at one pointer %0d, at pointers 0 to 31:%s",
+               walk_end, walk_fewest, walk_counts);
+    end
+
+    // random traffic, as long as in a run without the walk
+    wait_cycle(walk_end + 12000 - (SWEEP_CYCLES + 8));
     foreach (model.ras_repairs_at[i]) begin
       if (i == 0 || model.ras_repairs_at[i] < fewest) fewest = model.ras_repairs_at[i];
     end
     $display("INFO fewest return-stack repairs at one pointer %0d", fewest);
-    require(fewest >= 1, "a return-stack entry was never repaired");
     $display("INFO return-stack repairs on f's path %0d, f's returns predicted after them %0d", ras_case_repairs_seen,
              ras_case_returns_ok);
+    require(fewest >= 1, "a return-stack entry was never repaired");
     require(ras_case_repairs_seen >= 3, "the wrong path in f never overwrote the return address");
     require(ras_case_returns_ok >= 1, "f's return was never predicted after a repair");
   endtask
