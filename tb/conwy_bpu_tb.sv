@@ -422,6 +422,44 @@ package bpu_tb_pkg;
       add(pc_at(64'h203, 6), BR_CALL, pc_at(r_window, 0), 0, 0);
     endfunction
 
+    // Return-stack walk: a driver calls a chain of 32 levels twice, then jumps to the entry.
+    // Level k calls a function of its own whose conditional at slot 2 is taken only on the second
+    // pass and jumps to the leaf. The first pass writes the function's return into the target buffer,
+    // so on the second the main predictor takes the return, and the wrong path pops, calls the leaf
+    // from the level and overwrites the entry that the restore repairs, one pointer deeper per level.
+    // Level k holds windows base + 8k and base + 8k + 1, so no target-buffer set holds more than
+    // two of the walk's blocks.
+    longint ras_walk_loop = -1;            // key of the driver's loop conditional
+
+    function bit [45:0] build_ras_walk();
+      longint base;
+      longint level;
+      longint leaf;
+      longint driver;
+      base = 64'h4000;
+      leaf = base + 3;
+      driver = base + 6;
+      for (int k = 0; k < 32; k++) begin
+        level = base + 8 * longint'(k);
+        add(pc_at(level, 1), BR_CALL, pc_at(level + 1, 0), 0, 0);
+        add(pc_at(level, 4), BR_CALL, pc_at(leaf, 0), 0, 0);
+        if (k < 31) add(pc_at(level, 6), BR_CALL, pc_at(level + 8, 0), 0, 0);
+        add(pc_at(level, 7), BR_RET, '0, 0, 0);
+        add(pc_at(level + 1, 2), BR_COND, pc_at(leaf, 0), PAT_SEQ, 16'h0002);
+        add(pc_at(level + 1, 5), BR_RET, '0, 0, 0);
+      end
+      add(pc_at(leaf, 0), BR_RET, '0, 0, 0);
+      add(pc_at(driver, 0), BR_CALL, pc_at(base, 0), 0, 0);
+      add(pc_at(driver, 3), BR_COND, pc_at(driver, 0), PAT_LOOP, 2);
+      add(pc_at(driver, 6), BR_JUMP, entry, 0, 0);
+      ras_walk_loop = longint'(pc_at(driver, 3));
+      return pc_at(driver, 0);
+    endfunction
+
+    function bit ras_walk_done();
+      return counts.exists(ras_walk_loop) && counts[ras_walk_loop] >= 2;
+    endfunction
+
     // Loop of windows whose conditionals at slot 0 go either way at random to the next window.
     // Every block then inserts history bit 1, so each block keeps one index and tag in every table.
     function bit [45:0] build_flat_history(int windows, int trips);
@@ -1854,23 +1892,79 @@ module conwy_bpu_tb;
 
   task automatic run_ras();
     int fewest;
+    int walk;
+    int walk_end;
+    int walk_fewest;
+    bit [45:0] boot_pc;
+    string walk_counts;
     prog.build_general(prog_rng, 4, 6);
     prog.build_ras_case();
     prog.build_ras_recursion(34);
+
+    // +ras_walk=0 leaves the return-stack walk out and boots at the entry
+    walk = 1;
+    void'($value$plusargs("ras_walk=%d", walk));
+    boot_pc = prog.entry;
+    if (walk != 0) boot_pc = prog.build_ras_walk();
     lat_min = 9;
     lat_max = 14;
-    start_traffic();
-    wait_cycle(12000);
+    traffic_on = 1;
+    schedule_boot(0, boot_pc);
+    power_on(6, 5);
+    wait_cycle(SWEEP_CYCLES + 8);
+
+    // walk
+    while (walk != 0 && !prog.ras_walk_done()) wait_cycle(model.cycle + 10);
+    walk_end = model.cycle;
+    if (walk != 0) begin
+      walk_counts = "";
+      walk_fewest = model.ras_repairs_at[0];
+      foreach (model.ras_repairs_at[i]) begin
+        walk_counts = {walk_counts, $sformatf(" %0d", model.ras_repairs_at[i])};
+        if (model.ras_repairs_at[i] < walk_fewest) walk_fewest = model.ras_repairs_at[i];
+      end
+      $display("INFO return-stack walk done in cycle %0d, fewest repairs at one pointer %0d, at pointers 0 to 31:%s",
+               walk_end, walk_fewest, walk_counts);
+    end
+
+    // random traffic, as long as in a run without the walk
+    wait_cycle(walk_end + 12000 - (SWEEP_CYCLES + 8));
     foreach (model.ras_repairs_at[i]) begin
       if (i == 0 || model.ras_repairs_at[i] < fewest) fewest = model.ras_repairs_at[i];
     end
     $display("INFO fewest return-stack repairs at one pointer %0d", fewest);
-    require(fewest >= 1, "a return-stack entry was never repaired");
     $display("INFO return-stack repairs on f's path %0d, f's returns predicted after them %0d", ras_case_repairs_seen,
              ras_case_returns_ok);
+    require(fewest >= 1, "a return-stack entry was never repaired");
     require(ras_case_repairs_seen >= 3, "the wrong path in f never overwrote the return address");
     require(ras_case_returns_ok >= 1, "f's return was never predicted after a repair");
   endtask
+
+  // Free stretches of the overrides window: traffic on and updates not held. Each is opened and
+  // closed right after a wait_cycle, so the model's counts are read after the cycle's edge.
+  int free_from = -1;
+  int free_blocks_from = 0;
+  int free_cycles = 0;
+  int free_blocks = 0;
+  int free_stretches = 0;
+  int free_bound = 0;
+
+  function automatic void free_stretch_open();
+    free_from = model.cycle;
+    free_blocks_from = int'(model.blocks_count);
+  endfunction
+
+  function automatic void free_stretch_close();
+    int length;
+    int held;
+    length = model.cycle - free_from;
+    held = lat_max + 6;
+    free_cycles += length;
+    free_blocks += int'(model.blocks_count) - free_blocks_from;
+    free_stretches++;
+    if (length > held + 6) free_bound += depth * ((length - held - 6) / (held + 3));
+    free_from = -1;
+  endfunction
 
   // Overrides with every checkpoint live: after training, level 0 is emptied and no longer trained,
   // so the main predictor overrides almost every taken block.
@@ -1878,6 +1972,11 @@ module conwy_bpu_tb;
     bit [31:0] status;
     int awaiting;
     int blocks_before;
+    int window_from;
+    int round_start;
+    int release_at;
+    int off_cycles;
+    bit hold_all;
     prog.build_general(prog_rng, 8, 10);
     lat_min = 8;
     lat_max = 10;
@@ -1885,16 +1984,34 @@ module conwy_bpu_tb;
     wait_cycle(3000);
     cfg_write_reg(REG_CTRL, 32'h5);
     cfg_write_reg(REG_INVAL, 32'h1);
-    blocks_before = int'(model.blocks_count);
     lat_min = 2 * depth;
     lat_max = 3 * depth;
-    for (int round = 0; round < 80 && (model.overrides_full < 200 || status_checks < 8); round++) begin
-      wait_cycles(150);
-      hold_until = model.cycle + 170;
+
+    // +hold_all_updates holds every update for the whole window, so the unit must stall.
+    hold_all = $test$plusargs("hold_all_updates");
+    wait_cycle(model.cycle + 1);
+    blocks_before = int'(model.blocks_count);
+    window_from = model.cycle;
+    off_cycles = 0;
+    if (hold_all) hold_until = 32'h7FFF_FFFF;
+    free_stretch_open();
+
+    // rounds of held updates, every third with the traffic frozen for a STATUS check
+    round_start = model.cycle;
+    for (int round = 0; round < 120 && (model.overrides_full < 200 || status_checks < 8 || model.max_live_span < 16);
+         round++) begin
+      wait_cycle(round_start + 150);
+      if (free_from >= 0) free_stretch_close();
+      release_at = round_start + 320;
+      if (!hold_all) hold_until = release_at;
+      round_start += 150;
       if (round % 3 != 2) continue;
-      wait_cycles(200);
+      wait_cycle(release_at);
+      free_stretch_open();
+      wait_cycle(round_start + 200);
+      free_stretch_close();
       traffic_on = 0;
-      wait_cycles(60);
+      wait_cycle(round_start + 260);
       cfg_read_reg(REG_STATUS, status);
       awaiting = ftq.size() + uq.size() + (upd_held ? 1 : 0);
       if (read_values.size() == 1) begin
@@ -1905,11 +2022,28 @@ module conwy_bpu_tb;
         status_checks++;
       end
       traffic_on = 1;
+      wait_cycle(model.cycle + 1);
+      off_cycles += model.cycle - (round_start + 200);
+      free_stretch_open();
+      round_start = model.cycle;
     end
+    if (free_from >= 0) free_stretch_close();
+    $display("INFO window %0d cycles, %0d free in %0d stretches, %0d with traffic off, the rest with updates held",
+             model.cycle - window_from, free_cycles, free_stretches, off_cycles);
+    $display("INFO blocks %0d, %0d of them in the free stretches, which must deliver %0d",
+             int'(model.blocks_count) - blocks_before, free_blocks, free_bound);
     $display("INFO overrides with all checkpoints live %0d of %0d, status checks %0d, longest id span %0d",
              model.overrides_full, overrides_seen, status_checks, model.max_live_span);
+
+    // Liveness bound. While updates flow, a checkpoint is held for 42 cycles at most: an override is
+    // transferred in t+4, its update comes at most 36 cycles later in u, and the slot is free from u+2.
+    // A cycle in which level 0 waits for a checkpoint therefore follows 41 cycles that delivered the 12
+    // live blocks. Any other cycle delivers a block unless it is a restart or its step is replaced by an
+    // override, and no more than three such cycles come in a row, each run followed by three steps.
+    // Every 45 free cycles must then deliver 12 blocks, once the first 42 cycles of a stretch have freed
+    // the checkpoints held over from before it and 6 more allow for a broken run at either end.
+    require(free_blocks >= free_bound, "predictions stopped flowing");
     require(model.overrides_full >= 200, "fewer than 200 overrides with all checkpoints live");
-    require(int'(model.blocks_count) - blocks_before >= 2000, "predictions stopped flowing");
     require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
     cfg_write_reg(REG_CTRL, 32'h7);
     lat_min = 8;
