@@ -1836,7 +1836,7 @@ module conwy_bpu_tb;
       cfg_read_reg(REG_BLOCKS, value);
       cfg_read_reg(REG_OVERRIDES, value);
       cfg_read_reg(REG_REDIRECTS, value);
-      wait_cycles(100);
+      wait_cycle(model.cycle + 100);
     end
     wait_cycle(window_end);
     lookups = model.lookups_lost - lookups_before;
@@ -2052,6 +2052,7 @@ module conwy_bpu_tb;
   endtask
 
   task automatic run_unmatched();
+    int round_start;
     prog.build_general(prog_rng, 8, 10);
     prog.build_handler();
     start_traffic();
@@ -2074,9 +2075,13 @@ module conwy_bpu_tb;
     cfg_write_reg(REG_INVAL, 32'h1);
     lat_min = 10;
     lat_max = 20;
+    // Rounds count model cycles: a sequence woken by a clk_core edge may run
+    // before or after the model steps in that edge.
+    round_start = model.cycle;
     for (int round = 0; round < 12; round++) begin
-      wait_cycles(100);
-      hold_until = model.cycle + 120;
+      round_start += 100;
+      wait_cycle(round_start);
+      hold_until = round_start + 120;
     end
     $display("INFO longest id span %0d", model.max_live_span);
     require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
