@@ -356,7 +356,7 @@ regress-bad:
 	grep -q '^steady,3,verilator,fail,"BENCH FAIL target .*",MISMATCH cycle 100 field target' build/regress_bad/results.csv
 	! $(MAKE) regress REGRESS=build/regress_broken $(regress_bad_options) \
 	  BENCH_REPLACE=$(REGRESS_BAD)/fake_tb.sv=$(REGRESS_BAD)/broken_tb.sv
-	grep -q '^REGRESS FAIL: 38 runs, 38 failed' build/regress_broken/summary.txt
+	grep -q '^REGRESS FAIL: 46 runs, 46 failed' build/regress_broken/summary.txt
 	grep -q '^steady,1,verilator,build-failed,' build/regress_broken/results.csv
 	rm build/regress_bad/verilator/0.log
 	! python3 scripts/regress.py table --out build/regress_bad --sims "verilator $(SIM_NAME)" \

@@ -59,13 +59,13 @@
     "plusargs": [
       "+test=workload",
       "+test=redirects",
-      "+test=overrides",
+      "+test=overrides +seed=10",
       "+test=corner",
-      "+test=ras",
+      "+test=ras +seed=16",
       "+test=unmatched",
       "+test=btb_burst",
       "+test=backpressure",
-      "+test=registers",
+      "+test=registers +seed=16",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=sustained"

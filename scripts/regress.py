@@ -41,12 +41,12 @@ def plan_runs(design, seeds, long_seeds, long_tests):
         others = [word.lstrip("+") for word in words if not word.startswith(("+test=", "+seed="))]
         name = ",".join([test] + others)
 
-        # An entry with its own seed runs once, as it stands.
-        if fixed_seed is not None:
-            entry_runs = [(int(fixed_seed), words)]
-        else:
-            entry_seeds = long_seeds if test in long_tests else seeds
-            entry_runs = [(seed, words + [f"+seed={seed}"]) for seed in entry_seeds]
+        # An entry with its own seed runs over the list too, and at its seed.
+        entry_seeds = list(long_seeds if test in long_tests else seeds)
+        if fixed_seed is not None and int(fixed_seed) not in entry_seeds:
+            entry_seeds.append(int(fixed_seed))
+        words = [word for word in words if not word.startswith("+seed=")]
+        entry_runs = [(seed, words + [f"+seed={seed}"]) for seed in entry_seeds]
 
         # Sign-off adds the first clock's period last.
         for seed, plusargs in entry_runs:
