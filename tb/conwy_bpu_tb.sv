@@ -978,6 +978,8 @@ module conwy_bpu_tb;
               $display("MISMATCH cfg read of register %0d: got %h, expected one of %p", host_addr, host_rdata, read_values);
               fail("cfg_rdata");
             end
+            // A read waits for writes and sweeps to end, so the busy bit is never seen.
+            if (host_addr == REG_STATUS && host_rdata[0] !== 1'b0) fail("STATUS[0] read 1 at the port");
             if (!reset_during_transfer && !busy_during_read && $realtime - host_req_time > 9.0 * cfg_period_ns)
               fail($sformatf("read of %0d took %0.1f ns", host_addr, $realtime - host_req_time));
             reads_checked++;
