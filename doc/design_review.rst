@@ -138,3 +138,71 @@ rows within the width, the level-0 loop budget, the bus widths, the override
 at t+4, the pin counts per edge, and the macro pins per channel against the
 tracks. The loop wire was measured at about 50 um, not the 35 um first
 written.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again ahead of the next derivative: the RTL, the
+interface document, the specification, the model and the testbench. The
+testbench was then run over many seeds (``make regress``), where sign-off
+runs each test at one seed. No case needed an RTL change. The layouts of
+the three levels are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A counter preset with a redirect offered in ``w+5``. The RTL counts
+       the registered redirect at the edge that ends ``r+1``, as the
+       interface document says, and reads preset + 1. The model counted at
+       the edge that ends ``r``, where the preset wiped the count out.
+       ``registers`` failed at seeds 16, 19, 26 and 39.
+     - medium
+     - The model counts the registered redirect, in the reset sweep too.
+       ``registers`` presets each counter with one redirect, block or
+       override in ``w+4``, ``w+5`` and ``w+6`` at every seed, and compares
+       the model with the values that the document gives.
+     - ``registers`` (sign-off run at seed 16), ``make regress``
+   * - V2
+     - ``overrides`` required 2,000 delivered blocks, but held updates back
+       for most of each round and ended its window once its other goals
+       were met, so at seeds 6, 10, 26, 33, 34 and 50 the unit, stalled on
+       full checkpoints as specified, delivered fewer.
+     - low
+     - The bound is derived from the cycle rules, 12 blocks for every 45
+       cycles with updates flowing after the first 48 of each such stretch,
+       and the blocks are counted in those stretches.
+     - ``overrides`` (sign-off run at seed 10), ``make regress``
+   * - V3
+     - ``ras`` repaired a return-stack pointer only when a random
+       conditional was taken at that depth, and at seeds 16, 19, 31, 35, 43
+       and 47 some pointer was never repaired.
+     - low
+     - A directed walk, ahead of the random traffic, repairs the entry at
+       each of the 32 pointers. The goal is unchanged.
+     - ``ras`` (sign-off run at seed 16), ``make regress``
+   * - V4
+     - ``STATUS[0]`` is documented as a write or sweep in progress, but a
+       read waits for both to end, so the bit always reads 0 at the port.
+       RTL and model agreed, and the bench accepted either value.
+     - low
+     - The interface document states that the bit reads 0 and that the
+       write's acknowledge in ``s`` marks the end of a write and its
+       sweep. The bench fails any ``STATUS`` read with bit 0 high.
+     - ``reset_core``, ``registers``, ``overrides``
+   * - V5
+     - A ``clk_cfg`` edge and a ``clk_core`` edge met in one time step every
+       10,000 core cycles, and the order of the bench processes that they
+       woke was the simulator's choice, so ``registers`` took another path
+       at the same seed in each simulator. Two tests also read the model's
+       cycle right after a clock edge.
+     - low
+     - ``clk_cfg`` runs half a picosecond off the picosecond grid, and
+       those tests count rounds in model cycles.
+     - ``make regress`` (the two simulators' runs compared)
