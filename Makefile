@@ -337,13 +337,14 @@ regress:
 	$(if $(filter $(SIM_NAME),$(SIMS)),-$(regress_batch))
 	python3 scripts/regress.py table $(regress_options)
 
-# The bench of another commit, with the RTL and model as checked out:
+# The bench and model of another commit, with the RTL as checked out:
 # make regress-commit COMMIT=f507e69
 regress-commit:
 	mkdir -p build/regress_$(COMMIT)/bench
 	git show $(COMMIT):tb/conwy_bpu_tb.sv > build/regress_$(COMMIT)/bench/conwy_bpu_tb.sv
+	git show $(COMMIT):model/bpu_model.sv > build/regress_$(COMMIT)/bench/bpu_model.sv
 	$(MAKE) regress REGRESS=build/regress_$(COMMIT) \
-	  BENCH_REPLACE=tb/conwy_bpu_tb.sv=build/regress_$(COMMIT)/bench/conwy_bpu_tb.sv
+	  BENCH_REPLACE="tb/conwy_bpu_tb.sv=build/regress_$(COMMIT)/bench/conwy_bpu_tb.sv model/bpu_model.sv=build/regress_$(COMMIT)/bench/bpu_model.sv"
 
 # A stand-in bench that fails in known ways at known seeds, then one that
 # does not compile, then a lost log. Each must fail the regression.
