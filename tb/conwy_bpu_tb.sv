@@ -716,6 +716,7 @@ module conwy_bpu_tb;
   int interrupt_pct = 0;
   int bogus_pct = 0;
   int wait_full_pct = 0;
+  bit wait_full_exact = 0;               // also wait out an override restart in the redirect's cycle
   int upd_delay_max = 0;
   int update_lag = 0;
   bit burst_mode = 0;
@@ -1054,7 +1055,8 @@ module conwy_bpu_tb;
 
   function automatic bit wait_full_done(int x);
     if (!ftq[0].wait_full) return 1;
-    if (uq.size() == 0 && !upd_held && x > last_upd_taken + 1 && model.live_count() == depth) return 1;
+    if (uq.size() == 0 && !upd_held && x > last_upd_taken + 1 && model.live_count() == depth &&
+        !(wait_full_exact && model.override_restart_valid && model.override_restart_cycle == x)) return 1;
     return x - ftq[0].resolve_cycle > 80;
   endfunction
 
@@ -1762,8 +1764,13 @@ module conwy_bpu_tb;
   // window and it was executed, so blocks cancelled by an override or a redirect never count.
   task automatic run_workload();
     int workload_latency;
+    int top_up;
+    int blocks_figure;
+    int override_figure;
     workload_latency = 8;
     void'($value$plusargs("latency=%d", workload_latency));
+    top_up = 1;
+    void'($value$plusargs("top_up=%d", top_up));
     prog.learnable = 1;
     prog.build_general(prog_rng, 8, 10);
     lat_min = workload_latency;
@@ -1778,11 +1785,32 @@ module conwy_bpu_tb;
     $display("INFO window cycles %0d to %0d, blocks %0d, overrides measured %0d, redirects measured %0d", window_start,
              window_end, window_blocks, override_latency_count, redirect_latency_count);
     require(override_latency_count >= 50, "fewer than 50 overrides measured");
-    require(redirect_latency_count >= 50, "fewer than 50 redirects measured");
     print_breakdown();
-    $display("FIGURE blocks_per_kcycle %0d", (window_blocks * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
-    $display("FIGURE override_latency_max %0d", override_latency_max);
+
+    // Blocks of the window that are executed after the freeze would count too, so the first two
+    // figures are taken before the phase.
+    blocks_figure = (window_blocks * 1000 + (window_end - window_start) / 2) / (window_end - window_start);
+    override_figure = override_latency_max;
+    if (top_up != 0 && redirect_latency_count < 50) top_up_redirects();
+    require(redirect_latency_count >= 50, "fewer than 50 redirects measured");
+    $display("FIGURE blocks_per_kcycle %0d", blocks_figure);
+    $display("FIGURE override_latency_max %0d", override_figure);
     $display("FIGURE redirect_latency_max %0d", redirect_latency_max);
+  endtask
+
+  // A learnable program that the unit predicts almost perfectly redirects too rarely in the window.
+  // Interrupts then run after the window until 50 redirects are measured, and the redirect figure
+  // takes their latencies too. +top_up=0 leaves this phase out.
+  task automatic top_up_redirects();
+    int bound;
+    bound = model.cycle + 8000;
+    prog.build_handler();
+    interrupt_pct = 2;
+    while (redirect_latency_count < 50 && model.cycle < bound) wait_cycle(model.cycle + 100);
+    interrupt_pct = 0;
+    $display("INFO after the window: %0d interrupts, redirects measured %0d by cycle %0d", interrupts_sent,
+             redirect_latency_count, model.cycle);
+    if (redirect_latency_count < 50) fail($sformatf("coverage: fewer than 50 redirects measured by cycle %0d", bound));
   endtask
 
   // Sustained program: general programs are drawn from a stream of their own until one keeps to the
@@ -1883,11 +1911,33 @@ module conwy_bpu_tb;
   endtask
 
   task automatic run_corner();
+    int top_up;
+    int bound;
+    top_up = 1;
+    void'($value$plusargs("top_up=%d", top_up));
     prog.build_general(prog_rng, 8, 10);
     wait_full_pct = 100;
     upd_delay_max = 0;
     start_traffic();
     wait_cycle(8000);
+
+    // Two things keep a seed short. An override restart in the redirect's cycle frees the checkpoints
+    // younger than the overridden block before r+1, and a program that the tables have learned stops
+    // mispredicting. Those redirects then wait a cycle more, and interrupts into the handler, whose
+    // conditional and return mispredict, run until the goal is met. +top_up=0 leaves this phase out.
+    if (top_up != 0 && model.redirect_update_full < 20) begin
+      bound = 16000;
+      prog.build_handler();
+      interrupt_pct = 2;
+      wait_full_exact = 1;
+      while (model.redirect_update_full < 20 && model.cycle < bound) wait_cycle(model.cycle + 100);
+      wait_full_exact = 0;
+      interrupt_pct = 0;
+      $display("INFO after cycle 8000: %0d interrupts, redirects %0d by cycle %0d", interrupts_sent, mispredict_redirects,
+               model.cycle);
+      if (model.redirect_update_full < 20)
+        fail($sformatf("coverage: fewer than 20 redirects met their update with all checkpoints live by cycle %0d", bound));
+    end
     $display("INFO redirect and update of one block in one cycle with all checkpoints live: %0d", model.redirect_update_full);
     require(model.redirect_update_full >= 20, "fewer than 20 redirects met their update with all checkpoints live");
   endtask
@@ -2055,6 +2105,10 @@ module conwy_bpu_tb;
 
   task automatic run_unmatched();
     int round_start;
+    int top_up;
+    int holds;
+    top_up = 1;
+    void'($value$plusargs("top_up=%d", top_up));
     prog.build_general(prog_rng, 8, 10);
     prog.build_handler();
     start_traffic();
@@ -2084,6 +2138,22 @@ module conwy_bpu_tb;
       round_start += 100;
       wait_cycle(round_start);
       hold_until = round_start + 120;
+    end
+
+    // A block's id span is taken when the block is freed, and the rounds end 120 cycles before their
+    // hold does, so the blocks held through them are not measured yet. The phase waits until they are
+    // freed, then holds the updates for 80 cycles at a time, 100 cycles apart, until a span of 16 is
+    // seen. +top_up=0 leaves this phase out.
+    if (top_up != 0 && model.max_live_span < 16) begin
+      holds = 0;
+      wait_cycle(hold_until + 100);
+      while (model.max_live_span < 16 && holds < 40) begin
+        hold_until = model.cycle + 80;
+        wait_cycle(hold_until + 100);
+        holds++;
+      end
+      $display("INFO after the rounds: %0d holds of 80 cycles, longest id span %0d", holds, model.max_live_span);
+      if (model.max_live_span < 16) fail("coverage: the id count never wrapped while a block stayed live in 40 holds");
     end
     $display("INFO longest id span %0d", model.max_live_span);
     require(model.max_live_span >= 16, "the id count never wrapped while a block stayed live");
