@@ -60,9 +60,9 @@
       "+test=workload",
       "+test=redirects",
       "+test=overrides +seed=10",
-      "+test=corner",
+      "+test=corner +seed=182",
       "+test=ras +seed=16",
-      "+test=unmatched",
+      "+test=unmatched +seed=194",
       "+test=btb_burst",
       "+test=backpressure",
       "+test=registers +seed=16",
