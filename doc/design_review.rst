@@ -206,3 +206,17 @@ the three levels are those of release 1.1.
      - ``clk_cfg`` runs half a picosecond off the picosecond grid, and
        those tests count rounds in model cycles.
      - ``make regress`` (the two simulators' runs compared)
+   * - V6
+     - Over seeds 51 to 200 (11 to 40 for the long tests), ``workload``
+       measured fewer than 50 redirects at seeds 33 and 37 on programs that
+       it learned almost fully, ``corner`` saw 19 of its 20 redirects that
+       meet their update with all checkpoints live at seed 182, and
+       ``unmatched`` read an id span of 14 against 16 at seed 194, because
+       its blocks were still held when it read the span.
+     - low
+     - Each test tops its goal up after its main part, and only when it is
+       short: interrupts after the workload window (whose figures are taken
+       before), interrupts in ``corner``, and in ``unmatched`` a wait for
+       the held blocks to be freed. ``+top_up=0`` leaves them out.
+     - ``workload``, ``corner`` (sign-off run at seed 182), ``unmatched``
+       (at seed 194), ``make regress``
