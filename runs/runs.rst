@@ -190,11 +190,38 @@ violations.
      - 0
      - 0
      - 6,010
+   * - 12 clean checkout, release 1.1.1, first stepping
+     - 5a87f7b
+     - sign-off, whole and ``--release``
+     - +85.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,916
+   * - 12 clean checkout, release 1.1.1, ECO at 1025.6 ps
+     - 5a87f7b
+     - sign-off, whole and ``--release``
+     - +46.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,916
+   * - 12 clean checkout, release 1.1.1, speed grade at 937.5 ps
+     - 5a87f7b
+     - sign-off, whole and ``--release``
+     - +37.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,010
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
-``10-release-1.0.1.rst``, ``11-speed-grade.rst``. ``signoff.csv`` holds the figures of the last
+``10-release-1.0.1.rst``, ``11-speed-grade.rst``, ``12-release-1.1.1.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
 ``drc_windows_conwy_bpu.csv``, ``drc_windows_conwy_bpu_eco.csv`` (run 10)
 and ``drc_windows_conwy_bpu_1067.csv`` (run 11) are written by
@@ -204,3 +231,5 @@ checked).
 LEVEL=conwy_bpu_1067 picture``) from run 11.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
 voltage table (``make drop-map``).
+``regress_5a87f7b.txt`` and ``regress_f507e69.txt`` are the summaries
+that ``make regress`` and ``make regress-commit`` wrote in run 12.
