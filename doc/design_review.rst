@@ -220,3 +220,71 @@ the three levels are those of release 1.1.
        the held blocks to be freed. ``+top_up=0`` leaves them out.
      - ``workload``, ``corner`` (sign-off run at seed 182), ``unmatched``
        (at seed 194), ``make regress``
+
+Review of the dense outline
+---------------------------
+
+The floorplan plan of ``conwy_bpu_dense`` (specification, section Dense
+outline) was read, with the requirements alone, by a reader who had no part
+in it, and worked through with concrete cases: area and pin counts against
+the rows and channels, the level-0 loop at 1066.7 ps, the port budgets at
+the new pin positions and the drop at the higher power density. The reader
+recomputed the rows, the macro table, the nets and tracks of each channel,
+the free area and the pin spacing from the kit's LEF files and found them
+sound. The faults below were found, and the specification was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The requirements place the outline at 52% starting utilization. The
+       dense core holds 65.8% (10,776 of 16,382 um2); at 52% it would need
+       20,723 um2.
+     - high
+     - None in the layout, because the level's limits set its die at
+       17,450 to 17,550 um2. The departure from the requirements stands in
+       the sign-off pending list, and the specification says so.
+     - ``signoff/pending``, sign-off ``goals`` (die area)
+   * - D2
+     - The level-0 budget of 742 ps left out the 5% derate on the macro's
+       clock to output and the spread of the four macro clock leaves, which
+       the clock plan allows to be 40 ps apart. With both the select, index
+       and wire have 657 ps (618 ps at 1025.6 ps).
+     - medium
+     - The specification gives 657 ps. The placed loop path had 204 ps of
+       slack against the whole period.
+     - placement loop report, sign-off ``slack`` (run 13)
+   * - D3
+     - The drop estimate scaled by die area, but the outline loses only
+       standard-cell area, so the cells' current density rises about 1.5
+       times, not 1.27, and the bound becomes 2.0%, not 1.7%.
+     - medium
+     - The specification scales by cell area and gives 2% at most, against
+       3%, with the grid unchanged.
+     - sign-off ``ir`` (run 13)
+   * - D4
+     - In a hierarchy the drop limit is shared between levels, yet the plan
+       compares the block's drop with the whole 3%.
+     - medium
+     - None. The limits give this block 3% on each rail as its own share,
+       as for the other levels.
+     - sign-off ``ir``
+   * - D5
+     - The single-port macro's pins are 0.288 um apart (one M4 track in
+       six), not 0.144 um, and its read data fill the lowest 18.2 um.
+     - low
+     - Text corrected. The channel widths come from the net count and do not
+       change.
+     - none needed
+   * - D6
+     - The die is 147.42 x 118.80 um, 1.241:1, not 1.25:1.
+     - low
+     - The specification states that the 1.25:1 is the core's, as in the
+       first stepping (die 1.242:1).
+     - floorplan check (core aspect)

@@ -588,6 +588,175 @@ Floorplan:
   the congestion map or the layout picture behind it, and is recorded with
   its run.
 
+Dense outline
+-------------
+
+The level ``conwy_bpu_dense`` lays out the first stepping's synthesized
+netlist (RTL c1e2e3a) at 937.5 MHz in an outline about a fifth smaller, at
+65% starting utilization in the same shape. Clocks, modes, uncertainty, port
+budgets, pin sides and pin order, the power targets and the threshold limit
+are the first stepping's.
+
+Outline. The synthesized cells (4,596 um2) and the macros (6,180 um2) at 65%
+need 16,578 um2, which at 1.25:1 is 144.0 x 115.2 um. The row step (2.16 um)
+nearest 65% gives a core of 143.10 x 114.48 um (16,382 um2, 65.8%) and, with
+the 2.16 um margin, a die of 147.42 x 118.80 um (17,513 um2, against 22,274
+um2 for the first stepping). As in the first stepping, the 1.25:1 is the
+core's, and the die is 1.241:1. The requirements place the product's
+outline at 52% starting utilization, and this level departs from that by
+its own limits. The departure stands as an open item in the sign-off
+pending list.
+
+Macro rows. At 12 um channels the first stepping's rows need 143.6 um
+(south) and 152.0 um (north) of a 143.1 um core. The rows keep their tables
+and heights (south T1 to T5, 33.6 um; north T6, level 0, target buffer and
+bimodal, 42.0 um with the target buffer), and each channel is made as wide
+as the nets that it carries out to the band need:
+
+- A channel between two facing macros is a routing channel in the sense of
+  "On the 2-Layer Channel Routing" (section 2, Definitions and
+  preliminaries): its walls carry the terminals (the macros' M4 pins, 210 on
+  each register file, 0.144 um apart, and 139 on each single-port macro,
+  0.288 um apart),
+  branches run across the channel and trunks along it. Every net leaves
+  through the channel's one open end, so the channel density, the number of
+  nets that cross the mouth, is the number of nets of its macros, and the
+  channel needs at least that many trunk tracks. In section 5
+  (Experiments), table 1, random channels of up to 80% terminal density
+  routed within the density plus two tracks in 999 of 1,000 cases and
+  within plus three in all. The macros' pins take one M4 track in three
+  along each wall (one in six on the single-port macros), so each channel
+  is given its density plus three.
+- Nets, counted on the synthesized netlist, with one clock leaf for each
+  macro clock pin as the tree builds it: a tagged table's pair 173 (128 read
+  data, 16 write data and 8 masks, whose bits repeat across entries, 14
+  address, 3 enables, 4 clocks); a level-0 pair 215 (128 read data, 63
+  write data and 3 masks shared by all four macros, 14 address, 3 enables, 4
+  clocks); the target buffer 206 (128 read data, 64 write data, 8 address,
+  4 enables, 2 clocks); the bimodal macro 116 on its one wall.
+- Trunk tracks. Trunks run north-south, on M5 (0.048 um pitch) and M7
+  (0.064 um), reached from the M4 pins by vias. M3 is left to the cells that
+  stand in the channel and to their pins. Less the straps (two 0.12 um M5
+  straps every 5.4 um, two 0.544 um M7 straps every 10.8 um), M5 gives
+  19.3 and M7 13.1 tracks a micron; less the router's 25% reserve, 24.3 a
+  micron.
+- Widths: a tagged pair 176 tracks, 7.2 um; a level-0 pair 218, 9.0 um; the
+  target buffer 209, 8.6 um; the bimodal 119, 4.9 um. The north row then
+  needs 130.7 um and the south row 119.6 um with no gap. Each row leaves a
+  gap of about one halo (1.08 um) between units and at both ends, and gives
+  what remains to its channels. In the south row each tagged pair gets
+  10.6 um. In the north row level 0 gets the spare: T6 7.6 um, each
+  level-0 pair 11.3 um, the target buffer 9.2 um and the bimodal 5.2 um.
+  The nets that the two level-0 pairs share (63 write data, 3 masks, 14
+  address, and the read data that the select takes across) cross the
+  second pair on M6, the only signal layer over the macros that runs east
+  to west, and come down at the pin edges. With the share in proportion to
+  need (10.3 um for level 0), the global route left four M6 edges one
+  track over capacity at the first pair's east macro (run 13). A macro
+  still moves by up to eight sites so that no M5 track crosses its pin
+  column, which makes each channel up to 0.4 um wider or narrower.
+
+.. list-table:: Macros of the dense outline (die coordinates, um)
+   :header-rows: 1
+
+   * - row
+     - table, macro (orientation, west edge)
+     - channel (west to east)
+   * - south, y 2.16
+     - T1: 0 (MY, 3.29), 1 (R0, 22.19)
+     - 11.65 to 22.19
+   * -
+     - T2: 0 (MY, 31.54), 1 (R0, 50.38)
+     - 39.90 to 50.38
+   * -
+     - T3: 0 (MY, 59.89), 1 (R0, 78.84)
+     - 68.25 to 78.84
+   * -
+     - T4: 0 (MY, 88.13), 1 (R0, 107.30)
+     - 96.49 to 107.30
+   * -
+     - T5: 0 (MY, 116.59), 1 (R0, 135.49)
+     - 124.95 to 135.49
+   * - north, y 83.04 (target buffer 74.64)
+     - T6: 0 (MY, 3.29), 1 (R0, 19.17)
+     - 11.65 to 19.17
+   * -
+     - level 0, first pair: 0 (MY, 28.51), 1 (R0, 48.22)
+     - 36.87 to 48.22
+   * -
+     - level 0, second pair: 2 (MY, 57.73), 3 (R0, 77.17)
+     - 66.09 to 77.17
+   * -
+     - target buffer: way 0 (MY, 86.67), way 1 (R0, 112.59)
+     - 103.39 to 112.59
+   * -
+     - bimodal (MY, 130.36)
+     - 138.72 to about 143.9, the row's east strip kept free
+
+The band. Between the south row (top at 35.76 um) and the target buffer
+(bottom at 74.64 um) the band is 38.9 um high, and 47.3 um under the
+register files of the north row. It carries the flow from west to east as
+in the first stepping: port registers, checkpoints, history and update at
+the west, main predictor and return stack in the middle, the east queue at
+the east. The tables' own logic stands in their channels and at their
+mouths.
+
+Level 0. The two pairs stand side by side in the north row, so the four
+macros' pin columns lie at x 36.9, 48.2, 66.1 and 77.2 um (40.3 um apart
+at most, against about 59 um in the first stepping). The read data leave
+each macro's lowest 9.1 um, nearest the band, and the read address enters
+19.2 um above the macro's foot. With the select in the band under the
+pairs, the longest loop wire, from the first macro's read data to the last
+macro's read address, is about 80 um, Manhattan. The loop's budget counts
+the 5% derate on the macro's clock to output and the spread of the four
+macro clock leaves, which the clock plan allows to be up to 40 ps apart
+(each 40 +- 20 ps early): 1066.7 less 30 (uncertainty), 55 (setup) and
+40 (leaf spread), divided by 1.05, less 240, leaves 657 ps for the select,
+the index and the wire (618 ps at 1025.6 ps). The wire itself, driven by a
+BUFx4 at SS, takes at most about 160 ps.
+
+Pins, on the sides and in the order of the first stepping, bus bits
+ascending, spread evenly and alternating between the edge's two layers:
+
+- west, M4 and M6: 171 pins from y 38.84 to 71.58 um (0.193 um apart, 0.385
+  um on each layer), within the band less the halo and 2 um;
+- east, M4 and M6: 130 pins over the same span (0.254 um apart);
+- north, M5 and M7: 73 pins from x 4.14 to 143.24 um (1.93 um apart);
+- south, M5 and M7: 38 pins over the same span (3.76 um apart),
+  ``clk_core`` at x 71.82 um, mid-way.
+
+The west inputs keep 533 ps outside and the east outputs 427 ps outside;
+the first flop still stands within about 20 um of its pin, since the band
+holds every port register.
+
+Power grid: the first stepping's straps and pitches (M5 and M6 at 5.4 um,
+M7, M8 and M9 at 10.8 um, the M5 macro grid at 2.16 um). The first
+stepping dropped 1.32% (run 12) at 149.2 mW. The outline loses only
+standard-cell area (12,900 to 8,800 um2 after halos), so the cells'
+current density rises by about 1.5 times at the same strap pitch. Even if
+the whole drop scaled so, it would reach 1.32 x 1.5, 2.0%; the macros' own
+drop does not change with the outline. The estimate is 2% at most, against
+the 3% that the limits give this block on each rail. Sign-off's ir check
+judges it on the routed layout.
+
+Clock tree: the builder and targets of the first stepping, one tree for
+each clock, each macro clock pin on a leaf of its own fed so that it
+arrives about 40 ps (40 +- 20) before the registers' mean at SS and at FF,
+port registers within 30 ps of the mean. A clock leaf that holds port
+registers and comes more than 20 ps before the mean at SS gets a delay
+buffer ahead of it, as in the speed grade.
+
+Placement: the halo (1.08 um) around every macro and the gaps between units
+are kept free of cells, which leaves 8,791 um2 of the core for standard
+cells. The first stepping's placed cells (5,916 um2) fill 67% of it. Global
+placement spreads to a target density of 75%, so that no bin is filled past
+the routing that the band and channel mouths can carry, and swells cells
+where its own routing estimate passes 0.9 of capacity (run 13). Setup
+repair runs at placement, as in the speed grade, so that placed timing is
+judged before the tree. The global route takes nets without priority by
+slack, as in the speed grade, because with it the nets between the
+level-0 pairs again took the shortest way over the macros on M6.
+
 Size
 ----
 
