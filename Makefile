@@ -1,14 +1,17 @@
 DESIGN := conwy_bpu
 # LEVEL picks the implementation: the first stepping (conwy_bpu), whose
-# routed database the ECO stepping starts from, or the speed grade.
+# routed database the ECO stepping starts from, the speed grade, or the
+# dense outline.
 LEVEL ?= $(DESIGN)
 BUILD := build/$(LEVEL)
 GRADE := $(DESIGN)_1067
+DENSE := $(DESIGN)_dense
 
 # Core clock period (ps) of each level and stepping
 PERIOD_$(DESIGN) := 1066.7
 PERIOD_$(DESIGN)_eco := 1025.6
 PERIOD_$(GRADE) := 937.5
+PERIOD_$(DENSE) := 1066.7
 
 # The speed grade is synthesized and laid out at its own period, with its
 # own settings on top of the common ones.
@@ -24,7 +27,12 @@ include scripts/checks.mk
 
 .DELETE_ON_ERROR:
 
+# The dense outline lays out the first stepping's synthesized netlist.
+ifeq ($(LEVEL),$(DENSE))
+SYNTH := build/$(DESIGN)/synth
+else
 SYNTH := $(BUILD)/synth
+endif
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
@@ -49,10 +57,17 @@ $(STAMPS)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
+ifeq ($(LEVEL),$(DENSE))
+.PHONY: base-synth
+base-synth:
+	$(MAKE) LEVEL=$(DESIGN) synth
+$(SYNTH)/$(DESIGN).v: base-synth
+else
 $(STAMPS)/synth.sha: $(RTL) $(SDC) tools/synth.tcl
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),$(SDC),$(SYNTH)/synth.log)
+endif
 
 # FLOORPLAN
 # Outline, macros, pins, taps, scan flops and the power grid.
@@ -119,15 +134,17 @@ $(ROUTE)/$(DESIGN).png: $(STAMPS)/route_picture.sha
 # Sign-off of both steppings and the speed grade, one after the other, each
 # recorded in runs/signoff.csv, then the project's own checks; each runs even
 # when an earlier one fails.
-signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds grade
+signoff: $(ROUTE)/$(DESIGN).gds $(ECO)/$(DESIGN).gds grade dense
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(GRADE).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(DENSE).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) -k LEVEL=$(GRADE) checks check-floorplan || status=1; \
+	$(MAKE) -k LEVEL=$(DENSE) checks check-floorplan || status=1; \
 	exit $$status
 
 # The speed grade, to GDS. Its databases are made by a make of its own
@@ -139,11 +156,19 @@ ifneq ($(LEVEL),$(GRADE))
 $(addprefix build/$(GRADE)/final/$(DESIGN).,odb def v gds): grade
 endif
 
+# The dense outline, to GDS, in the same way.
+.PHONY: dense
+dense:
+	$(MAKE) LEVEL=$(DENSE) gds
+ifneq ($(LEVEL),$(DENSE))
+$(addprefix build/$(DENSE)/final/$(DESIGN).,odb def v gds): dense
+endif
+
 # HAND-OFF
 # Views of both steppings, each from its own routed database and at its own
 # period, into build/STEPPING/handoff/ with a manifest. Each step has a
 # content stamp, and a record of the files it wrote and the tree it ran in.
-STEPPINGS := $(DESIGN) $(DESIGN)_eco $(GRADE)
+STEPPINGS := $(DESIGN) $(DESIGN)_eco $(GRADE) $(DENSE)
 HANDOFF_FLOW := $(FLOW_COMMON) flow/handoff.tcl
 HANDOFF_STEPS := abstract constraints slow fast copy pins
 handoff_records = $(foreach step,$(HANDOFF_STEPS),$(STAMPS)/handoff_$(step)_$(1).files)
@@ -161,12 +186,15 @@ handoff_record = commit=$$(git describe --always --dirty) && \
   for file in $(3); do echo "$$file,$(2),$$commit"; done > $(STAMPS)/handoff_$(2)_$(1).files
 
 # The ECO and the speed grade keep the first stepping's pins, so all three
-# must give one pin table.
+# must give one pin table. The dense outline keeps their sides, layers and
+# order at positions of its own.
 handoff: $(STEPPINGS:%=build/%/handoff/MANIFEST.csv)
 	for level in $(DESIGN)_eco $(GRADE); do \
 	  cmp build/$(DESIGN)/handoff/pin_order.csv build/$$level/handoff/pin_order.csv || \
 	    { echo "FAIL: the pin tables of $(DESIGN) and $$level differ"; exit 1; }; \
 	done
+	cmp <(cut -d, -f1-3 build/$(DESIGN)/handoff/pin_order.csv) <(cut -d, -f1-3 build/$(DENSE)/handoff/pin_order.csv) || \
+	  { echo "FAIL: the pin sides, layers or order of $(DESIGN) and $(DENSE) differ"; exit 1; }
 
 # Abstract and parasitics
 $(STEPPINGS:%=$(STAMPS)/handoff_abstract_%.sha): $(STAMPS)/handoff_abstract_%.sha: build/%/final/$(DESIGN).odb $(HANDOFF_FLOW) FORCE

@@ -10,7 +10,7 @@ puts "SDC END"
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # SCAN
 source [file dirname [info script]]/scan_stitch.tcl

@@ -108,6 +108,7 @@ set sync_first_stage {\.stage1\$}        ;# synchronizer first stages never end 
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}                     ;# more options of global placement
 set place_repair_setup 0                 ;# setup repair before the clock tree
 
 # CLOCK TREE

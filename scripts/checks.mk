@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 CHECK_THREADS ?= 4
 CHECKS ?= $(BUILD)/checks
 
-SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SYNTH_NETLIST ?= $(SYNTH)/$(DESIGN).v
 SCAN_STAGE ?= final
 SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v
 SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
