@@ -42,7 +42,7 @@ ECO := build/$(DESIGN)_eco/final
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard flow/levels/$(LEVEL).tcl)
 
-.PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
+.PHONY: synth floorplan place cts groute route gds handoff eco signoff-eco picture density-picture drop-map excerpts excerpts-eco signoff ci ci-flow equivalence check-floorplan \
   check-floorplan-bad test-check-floorplan check-pin-table-bad check-drc-windows-bad drc-windows integration-readback regress regress-commit regress-bad clean FORCE
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -92,6 +92,12 @@ $(PLACE)/timing_summary.rpt: $(STAMPS)/place_report.sha
 $(STAMPS)/place_picture.sha: $(PLACE)/$(DESIGN).odb flow/picture.tcl
 $(PLACE)/$(DESIGN).png: $(STAMPS)/place_picture.sha
 	$(call picture,$(PLACE)/$(DESIGN).def,$@,$(PLACE)/picture.log)
+
+# The placed cells' density in 4 um bins, a picture for runs/
+density-picture: $(PLACE)/$(DESIGN)_density.png
+$(STAMPS)/density_picture.sha: $(PLACE)/$(DESIGN).odb flow/picture.tcl
+$(PLACE)/$(DESIGN)_density.png: $(STAMPS)/density_picture.sha
+	PICTURE_DENSITY=1 PICTURE_RESOLUTION=0.2 $(call picture,$(PLACE)/$(DESIGN).def,$@,$(PLACE)/density_picture.log)
 
 # CLOCK TREE
 # Trees, the constraints again, then setup and hold repair at both corners.
@@ -402,10 +408,15 @@ ci-flow: $(PLACE)/$(DESIGN).odb check-floorplan equivalence
 check-floorplan: $(PLACE)/$(DESIGN).odb
 	tclsh scripts/check_floorplan.tcl $(PLACE)/$(DESIGN).def
 
+# A rotated macro, and the first stepping's placement judged as the dense
+# outline, must both fail.
 check-floorplan-bad test-check-floorplan:
 	@mkdir -p $(BUILD)
 	! tclsh scripts/check_floorplan.tcl tests/cases/rotated_macro/$(DESIGN).def.gz > $(BUILD)/test_check_floorplan.log 2>&1
 	grep -q "orientation R180" $(BUILD)/test_check_floorplan.log
+	! FLOW_LEVEL=$(DENSE) tclsh scripts/check_floorplan.tcl tests/cases/rotated_macro/$(DESIGN).def.gz \
+	  > $(BUILD)/test_check_floorplan_dense.log 2>&1
+	grep -q "planned 65% +- 1" $(BUILD)/test_check_floorplan_dense.log
 
 # The placed netlist, with its scan chains, against the RTL.
 equivalence: $(BUILD)/equivalence/equivalence.log

@@ -6,6 +6,14 @@ if {[llength $argv] != 1} {
 }
 set def_file [lindex $argv 0]
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "conwy_bpu"}]
+set level_settings [file join [file dirname [info script]] .. flow levels $level.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}
+
+# The starting utilization of each level's specification
+set planned_utilization [expr {$level eq "conwy_bpu_dense" ? 0.65 : 0.52}]
 
 set failures 0
 proc fail {message} {
@@ -119,10 +127,11 @@ dict for {name component} $components {
   }
 }
 set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($start - $utilization) > 0.01 || abs($utilization - 0.52) > 1e-9} {
-  fail [format "placed logic utilization %.1f%%, planned 52%% +- 1" [expr {100 * $start}]]
+set planned_pct [expr {round(100 * $planned_utilization)}]
+if {abs($start - $utilization) > 0.01 || abs($utilization - $planned_utilization) > 1e-9} {
+  fail [format "placed logic utilization %.1f%%, planned %d%% +- 1" [expr {100 * $start}] $planned_pct]
 } else {
-  pass [format "placed logic utilization %.1f%% (52%% +- 1)" [expr {100 * $start}]]
+  pass [format "placed logic utilization %.1f%% (%d%% +- 1)" [expr {100 * $start}] $planned_pct]
 }
 
 # MACROS

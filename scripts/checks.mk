@@ -110,3 +110,8 @@ targets-bad:
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/targets.tcl > $(CHECKS)/targets_bad/slvt.log 2>&1
 	grep "FAIL slvt_share" $(CHECKS)/targets_bad/slvt.log
 	@echo "PASS: SLVT share fails on an SLVT-heavy layout"
+	! TARGETS_GROUP=utilization TARGETS_OUT=$(CHECKS)/targets_bad FLOW_LEVEL=$(DESIGN)_dense SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  FLOORPLAN_DEF=tests/cases/first_stepping_outline/$(DESIGN).def \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/targets.tcl > $(CHECKS)/targets_bad/utilization.log 2>&1
+	grep "FAIL utilization: 51.3.% against 65%" $(CHECKS)/targets_bad/utilization.log
+	@echo "PASS: the dense outline's utilization fails on the first stepping's outline"

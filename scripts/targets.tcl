@@ -14,6 +14,10 @@ set limits {
   macro_early_ps 40
   macro_early_tolerance_ps 20
 }
+# The dense outline starts at 65%
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "conwy_bpu_dense"} {
+  dict set limits utilization 0.65
+}
 if {[info exists ::env(TARGETS_LIMITS)] && $::env(TARGETS_LIMITS) ne ""} {
   source $::env(TARGETS_LIMITS)
 }
