@@ -26,6 +26,11 @@ run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step early signoff run signoff/conwy_bpu.toml --early build/conwy_bpu/place/conwy_bpu.gpl.def --out build/ci/signoff_early
 run_step floorplan make check-floorplan
+run_step flow_dense make LEVEL=conwy_bpu_dense place
+run_step equivalence_dense make LEVEL=conwy_bpu_dense equivalence
+run_step early_dense signoff run signoff/conwy_bpu_dense.toml --early build/conwy_bpu_dense/place/conwy_bpu.gpl.def \
+  --out build/ci/signoff_early_dense
+run_step floorplan_dense make LEVEL=conwy_bpu_dense check-floorplan
 run_step floorplan_bad_input make check-floorplan-bad
 run_step pin_table_bad_input make check-pin-table-bad
 run_step drc_windows_bad_input make check-drc-windows-bad
