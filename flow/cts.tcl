@@ -262,27 +262,30 @@ foreach macro [macro_insts] {
 }
 
 # Sizes again, leaf and feed, once every pin hangs on its net
-foreach entry $fed {
-  lassign $entry sta_pin leaf leaf_masters feed driver
-  set distance [distance_um $leaf $driver]
-  lassign [register_means] mean_slow mean_fast
-  set best [concat [lead_cost $sta_pin $distance] [list [$leaf getMaster] [$feed getMaster]]]
-  foreach feed_master $buffer_masters {
-    $feed swapMaster $feed_master
-    foreach leaf_master $leaf_masters {
-      $leaf swapMaster $leaf_master
-      set result [concat [lead_cost $sta_pin $distance] [list $leaf_master $feed_master]]
-      if {[lindex $result 0] < [lindex $best 0]} {
-        set best $result
+proc size_macro_leaves {fed report} {
+  foreach entry $fed {
+    lassign $entry sta_pin leaf leaf_masters feed driver
+    set distance [distance_um $leaf $driver]
+    lassign [register_means] ::mean_slow ::mean_fast
+    set best [concat [lead_cost $sta_pin $distance] [list [$leaf getMaster] [$feed getMaster]]]
+    foreach feed_master $::buffer_masters {
+      $feed swapMaster $feed_master
+      foreach leaf_master $leaf_masters {
+        $leaf swapMaster $leaf_master
+        set result [concat [lead_cost $sta_pin $distance] [list $leaf_master $feed_master]]
+        if {[lindex $result 0] < [lindex $best 0]} {
+          set best $result
+        }
       }
     }
+    lassign $best cost lead_slow lead_fast leaf_master feed_master
+    $leaf swapMaster $leaf_master
+    $feed swapMaster $feed_master
+    puts $report [format "%s sized: lead SS %.1f FF %.1f, leaf %s, feed %s %s" [get_full_name $sta_pin] \
+      $lead_slow $lead_fast [$leaf_master getName] [$feed getName] [$feed_master getName]]
   }
-  lassign $best cost lead_slow lead_fast leaf_master feed_master
-  $leaf swapMaster $leaf_master
-  $feed swapMaster $feed_master
-  puts $lead_report [format "%s sized: lead SS %.1f FF %.1f, leaf %s, feed %s %s" [get_full_name $sta_pin] \
-    $lead_slow $lead_fast [$leaf_master getName] [$feed getName] [$feed_master getName]]
 }
+size_macro_leaves $fed $lead_report
 close $lead_report
 
 # Tree buffers whose only load was a moved leaf are removed.
@@ -397,6 +400,17 @@ if {$cts_early_leaf_ps > 0} {
   puts $early_report "$delayed leaves delayed"
   close $early_report
   lassign [register_means] mean_slow mean_fast
+}
+
+# Setup repair and the early leaves' buffers move the registers' mean, so
+# the macro leaves may be sized once more against it before hold repair.
+if {$cts_macro_leaves_after_repair} {
+  estimate_parasitics -placement
+  set lead_report [open $out/macro_clock_lead.rpt a]
+  puts $lead_report "after setup repair"
+  size_macro_leaves $fed $lead_report
+  close $lead_report
+  estimate_parasitics -placement
 }
 
 repair_timing -hold -hold_margin $hold_margin

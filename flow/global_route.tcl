@@ -10,6 +10,9 @@ read_constraints $::env(SDC_FILE)
 # GLOBAL ROUTE
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $groute_adjustment
+foreach {layer adjustment} $groute_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete $out/congestion.rpt
 global_route -verbose -congestion_report_file $out/congestion.rpt {*}$groute_options
 if {[file exists $out/congestion.rpt]} {

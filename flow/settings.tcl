@@ -117,6 +117,7 @@ set cts_max_skew 30
 # arrival (the specification, section Timing budgets)
 set core_port_data {upd_valid upd_data[*] rdr_valid rdr_data[*] upd_ready pred_ready pred_valid pred_data[*]}
 set cts_early_leaf_ps 0                   ;# leaves of registers this far before the mean get a delay buffer; 0: off
+set cts_macro_leaves_after_repair 0       ;# size the macro clock leaves again after setup repair
 set macro_clock_lead 40                  ;# macro clock pins arrive this much early
 set hold_margin 10
 
@@ -127,4 +128,5 @@ set hold_margin 10
 set route_signal_layers M2-M7
 set route_bottom_layer M2
 set groute_adjustment 0.25
+set groute_layer_adjustments {}           ;# layer and share pairs that replace it on single layers
 set groute_options {}                    ;# more options of the first global route
