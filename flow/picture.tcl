@@ -21,3 +21,6 @@ if {[info exists ::env(PICTURE_DENSITY)]} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
 }
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_DENSITY)]} {
+  gui::dump_heatmap Placement [file rootname $::env(PICTURE_PNG)].csv
+}
