@@ -744,7 +744,10 @@ each clock, each macro clock pin on a leaf of its own fed so that it
 arrives about 40 ps (40 +- 20) before the registers' mean at SS and at FF,
 port registers within 30 ps of the mean. A clock leaf that holds port
 registers and comes more than 20 ps before the mean at SS gets a delay
-buffer ahead of it, as in the speed grade.
+buffer ahead of it, as in the speed grade. Those buffers and setup repair
+move the registers' mean after the macro leaves are sized, so the leaves
+are sized a second time against the new mean before hold repair (run 13,
+where one read clock had come 62.1 ps early without it).
 
 Placement: the halo (1.08 um) around every macro and the gaps between units
 are kept free of cells, which leaves 8,791 um2 of the core for standard
@@ -755,7 +758,10 @@ where its own routing estimate passes 0.9 of capacity (run 13). Setup
 repair runs at placement, as in the speed grade, so that placed timing is
 judged before the tree. The global route takes nets without priority by
 slack, as in the speed grade, because with it the nets between the
-level-0 pairs again took the shortest way over the macros on M6.
+level-0 pairs again took the shortest way over the macros on M6. Those
+nets cross the second pair's macros on M6, the only signal layer over a
+macro that runs east to west, so M6 keeps a global-route reserve of 15%
+where the other layers keep 25% (run 13).
 
 Size
 ----
