@@ -35,6 +35,24 @@ conwy_bpu_1067,setup_slack_ns,0.037667
 conwy_bpu_1067,synth_cells,28839
 conwy_bpu_1067,timed_endpoints,40326
 conwy_bpu_1067,wire_length_um,298212
+conwy_bpu_dense,bench_blocks_per_kcycle,496
+conwy_bpu_dense,bench_cycles,18606
+conwy_bpu_dense,bench_override_latency_max,3
+conwy_bpu_dense,bench_redirect_latency_max,3
+conwy_bpu_dense,bench_sustained_blocks_per_kcycle,1000
+conwy_bpu_dense,cell_area_um2,5943.16
+conwy_bpu_dense,core_area_um2,16382.1
+conwy_bpu_dense,die_area_um2,17513.5
+conwy_bpu_dense,excepted_endpoints,472
+conwy_bpu_dense,exceptions,28
+conwy_bpu_dense,hold_slack_ns,0.008658
+conwy_bpu_dense,max_delays_ns,1
+conwy_bpu_dense,period_ns,1.0667
+conwy_bpu_dense,power_mw,148.777
+conwy_bpu_dense,setup_slack_ns,0.072751
+conwy_bpu_dense,synth_cells,28842
+conwy_bpu_dense,timed_endpoints,40326
+conwy_bpu_dense,wire_length_um,271902
 conwy_bpu_eco,bench_blocks_per_kcycle,496
 conwy_bpu_eco,bench_cycles,18629
 conwy_bpu_eco,bench_override_latency_max,3
