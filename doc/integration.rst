@@ -11,7 +11,10 @@ second at 975 MHz, made by a timing ECO on the first's routed database with
 the same pins, outline, clock tree and power grid. A speed grade,
 ``conwy_bpu_1067``, runs at 1066.7 MHz: a separate implementation of the
 same RTL in the same outline, with the same pins and supply pins, that
-drops into the same place (section "The 1066.7 MHz speed grade"). These notes give what the
+drops into the same place (section "The 1066.7 MHz speed grade"). The
+dense outline, ``conwy_bpu_dense``, is the 937.5 MHz block in a die a fifth
+smaller, with the same pins in the same order at positions of its own
+(section "The dense outline"). These notes give what the
 core's integrator needs beyond the interface note (Conwy-BPU interface).
 Every figure below names the run that gave it. Figures that rest on the
 SRAM macros' typical-only views are estimates and are marked so.
@@ -40,11 +43,13 @@ Placement
 Views
 -----
 
-``make handoff`` writes the views of both steppings and of the speed grade,
-each from its own routed database, into ``build/conwy_bpu/handoff/``
-(937.5 MHz), ``build/conwy_bpu_eco/handoff/`` (975 MHz) and
-``build/conwy_bpu_1067/handoff/`` (1066.7 MHz). The three pin tables must be
-equal, or the target fails. It builds the databases of
+``make handoff`` writes the views of both steppings, of the speed grade and
+of the dense outline, each from its own routed database, into
+``build/conwy_bpu/handoff/`` (937.5 MHz), ``build/conwy_bpu_eco/handoff/``
+(975 MHz), ``build/conwy_bpu_1067/handoff/`` (1066.7 MHz) and
+``build/conwy_bpu_dense/handoff/`` (937.5 MHz, dense outline). The first
+three pin tables must be equal, and the dense one must have their edges,
+layers and order, or the target fails. It builds the databases of
 ``make gds`` and ``make eco`` first where they are missing or stale, and a
 step runs again only when the content of one of its inputs changes.
 
@@ -601,3 +606,219 @@ Different:
   arcs are the grade's. In the read-back top its views routed with no
   violation, with +376.6 ps of setup and +35.3 ps of hold on the seven
   interface paths.
+
+The dense outline
+-----------------
+
+``conwy_bpu_dense`` is the 937.5 MHz block in a die a fifth smaller,
+147.42 x 118.80 um (17,513 um2 against 22,274 um2), for a core that has
+less room for the unit. It lays out the first stepping's synthesized
+netlist with its own floorplan, placement, clock tree and routing (any
+target with ``LEVEL=conwy_bpu_dense``), and is judged by
+``signoff/conwy_bpu_dense.toml``. Run 13 records it, and the
+specification's section "Dense outline" gives its plan.
+
+The same as the first stepping:
+
+- Function, latencies, ports, registers, the interface note's cycle rules,
+  the testbench and model, and the netlist before scan and layout.
+- ``clk_core`` at 1066.7 ps, ``clk_cfg`` and shift at 100 MHz, uncertainty,
+  OCV and the port budgets, so the times outside are the first column of
+  the port budgets table.
+- Pin edges, layers and order, and the supply pins on M9. ``make handoff``
+  fails if the dense pin table's edges, layers or order differ from the
+  first stepping's.
+- The 19 macros in the same rows and order, the power grid's straps and
+  pitches, and the 17 scan chains of the same lengths.
+- The placement rules at the top of this note, with its own outline.
+
+Different:
+
+- Outline and pin positions. The west and east pins lie within y 38.84 to
+  71.58 um, the north and south pins within x 4.14 to 143.25 um, and
+  ``clk_core`` is at x 71.82 um on the south edge (table below). A parent
+  that takes the dense block needs its own channels to the pins.
+- Its own placement and clock tree, so its timing views, SPEF and insertion
+  delays are its own. Clock insertion (run 13, sign-off's extraction):
+  ``clk_core`` 289.3 ps at SS and 154.5 ps at FF, mean over the registers,
+  7.5 ps and 3.3 ps later than the first stepping's; ``clk_cfg`` 154.8 ps
+  and 81.3 ps. The spread over all registers is 52.6 ps (sign-off), and the
+  port registers stand within 16.6 ps of the mean at SS and 8.1 ps at FF
+  (own targets script).
+- Timing (run 13): setup +72.8 ps at SS, hold +8.7 ps at FF.
+- Static IR drop of the block (run 13): VDD 1.64% (11.5 mV), VSS 1.39%
+  (9.75 mV), which leaves 1.36% of the 3% to the chip's grid, against
+  1.68% for the first stepping. An estimate, as for the steppings.
+- Power at the sustained activity, typical corner (run 13): 148.8 mW, of
+  which 135.9 mW in the macros and 2.46 mW of leakage. An estimate.
+- The level's own limits set its die at 65.8% starting utilization, where
+  the requirements place the product's outline at 52%; that departure
+  stands open in the sign-off pending list.
+
+The dense block's pins, written by ``scripts/pin_table.py --rst`` from its
+routed DEF (run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - direction
+     - side
+     - layers
+     - x (um)
+     - y (um)
+   * - ``upd_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - 0.120
+     - 38.844
+   * - ``upd_data[111:0]``
+     - 112
+     - input
+     - west
+     - M4, M6
+     - 0.120
+     - 39.056 to 60.396
+   * - ``upd_ready``
+     - 1
+     - output
+     - west
+     - M6
+     - 0.120
+     - 60.560
+   * - ``rdr_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - 0.120
+     - 60.780
+   * - ``rdr_data[55:0]``
+     - 56
+     - input
+     - west
+     - M4, M6
+     - 0.120
+     - 60.944 to 71.580
+   * - ``pred_valid``
+     - 1
+     - output
+     - east
+     - M4
+     - 147.300
+     - 38.844
+   * - ``pred_data[127:0]``
+     - 128
+     - output
+     - east
+     - M4, M6
+     - 147.300
+     - 39.120 to 71.292
+   * - ``pred_ready``
+     - 1
+     - input
+     - east
+     - M6
+     - 147.300
+     - 71.568
+   * - ``clk_cfg``
+     - 1
+     - input
+     - north
+     - M5
+     - 4.140
+     - 118.680
+   * - ``rst_cfg_n``
+     - 1
+     - input
+     - north
+     - M7
+     - 6.096
+     - 118.680
+   * - ``cfg_req``
+     - 1
+     - input
+     - north
+     - M5
+     - 8.028
+     - 118.680
+   * - ``cfg_write``
+     - 1
+     - input
+     - north
+     - M7
+     - 9.936
+     - 118.680
+   * - ``cfg_addr[3:0]``
+     - 4
+     - input
+     - north
+     - M5, M7
+     - 11.868 to 17.680
+     - 118.680
+   * - ``cfg_wdata[31:0]``
+     - 32
+     - input
+     - north
+     - M5, M7
+     - 19.596 to 79.504
+     - 118.680
+   * - ``cfg_ack``
+     - 1
+     - output
+     - north
+     - M5
+     - 81.420
+     - 118.680
+   * - ``cfg_rdata[31:0]``
+     - 32
+     - output
+     - north
+     - M5, M7
+     - 83.344 to 143.244
+     - 118.680
+   * - ``scan_in[16:0]``
+     - 17
+     - input
+     - south
+     - M5, M7
+     - 4.140 to 64.332
+     - 0.120
+   * - ``scan_en``
+     - 1
+     - input
+     - south
+     - M7
+     - 68.048
+     - 0.120
+   * - ``clk_core``
+     - 1
+     - input
+     - south
+     - M5
+     - 71.820
+     - 0.120
+   * - ``rst_core_n``
+     - 1
+     - input
+     - south
+     - M7
+     - 75.600
+     - 0.120
+   * - ``scan_mode``
+     - 1
+     - input
+     - south
+     - M5
+     - 79.356
+     - 0.120
+   * - ``scan_out[16:0]``
+     - 17
+     - output
+     - south
+     - M5, M7
+     - 83.088 to 143.248
+     - 0.120
