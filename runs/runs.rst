@@ -217,16 +217,122 @@ violations.
      - 0
      - 0
      - 6,010
+   * - 13 dense d1, channels in proportion to need
+     - tree before cf529f2
+     - global route, overflow
+     - +31.0
+     - 0
+     - +10.0
+     - 5
+     - 
+     - 5,571
+   * - 13 dense d2, no slack priority in global route
+     - tree before cf529f2
+     - global route, overflow
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 13 dense d3, routability-driven placement
+     - tree before cf529f2
+     - global route, overflow (as d2)
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 13 dense d4, cells swell from 0.9
+     - tree before cf529f2
+     - global route, overflow
+     - 
+     - 
+     - 
+     - 4
+     - 
+     - 
+   * - 13 dense d5, level-0 channels 11.3 um
+     - cf529f2
+     - sign-off, whole; own target missed
+     - +57.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,940
+   * - 13 dense d6, macro leaves sized after repair
+     - tree before 9d8b267
+     - global route, overflow
+     - +72.8
+     - 0
+     - +10.0
+     - 3
+     - 
+     - 
+   * - 13 dense d7, M6 reserve 15%
+     - 9d8b267
+     - sign-off, whole
+     - +72.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,943
+   * - 13 clean checkout, release 1.2, first stepping
+     - 18c30c0
+     - sign-off, whole and ``--release``
+     - +85.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,916
+   * - 13 clean checkout, release 1.2, ECO at 1025.6 ps
+     - 18c30c0
+     - sign-off, whole and ``--release``
+     - +46.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,916
+   * - 13 clean checkout, release 1.2, speed grade at 937.5 ps
+     - 18c30c0
+     - sign-off, whole and ``--release``
+     - +37.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,010
+   * - 13 clean checkout, release 1.2, dense outline
+     - 18c30c0
+     - sign-off, whole and ``--release``
+     - +72.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,943
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
-``10-release-1.0.1.rst``, ``11-speed-grade.rst``, ``12-release-1.1.1.rst``. ``signoff.csv`` holds the figures of the last
+``10-release-1.0.1.rst``, ``11-speed-grade.rst``, ``12-release-1.1.1.rst``,
+``13-dense-outline.rst``. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the sign-off command's record option.
 ``drc_windows_conwy_bpu.csv``, ``drc_windows_conwy_bpu_eco.csv`` (run 10)
 and ``drc_windows_conwy_bpu_1067.csv`` (run 11) are written by
 ``scripts/drc_windows.py`` from the drc draws (the windows each draw
 checked).
+``conwy_bpu_dense_routed.png`` and ``conwy_bpu_dense_density.png`` are the
+dense outline's routed layout and placed density (``make
+LEVEL=conwy_bpu_dense picture density-picture``) from run 13, and
+``drc_windows_conwy_bpu_dense.csv`` the windows of its drc draws.
+``signoff_conwy_bpu_dense.txt`` and ``timing_conwy_bpu_dense_*.txt`` are
+its excerpts from run 13.
 ``conwy_bpu_1067_routed.png`` is the speed grade's routed layout (``make
 LEVEL=conwy_bpu_1067 picture``) from run 11.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
