@@ -511,7 +511,9 @@ typical-only views and their stated power, so all are estimates.
      - 151.9 mW
 
 The split is written by ``scripts/power_split.py`` from each run's power
-report. Leakage is 2.46 mW, almost all of it in the macro views.
+report. Leakage is 2.46 mW, almost all of it in the macro views. At the
+activity of the workload run on the general program, the first stepping
+of run 09 drew 145.6 mW (run 07).
 
 Back end and fetch target queue
 -------------------------------

@@ -88,7 +88,7 @@ power at the workload run's activity on the same layout.
      - 145.6 mW
 
 The macro views are typical only, so both are estimates. The split is in
-the README.
+the integration notes, section Power.
 
 Not checked: other seeds were drawn during the bench's development (seeds
 2 to 16 gave 1000) but only seed 1 runs in sign-off. The sustained

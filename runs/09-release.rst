@@ -76,6 +76,6 @@ On the build of the clean run at ee59e5d, each with its own output folder:
 
 Release 1.0 is the design and flow of ee59e5d, signed off by the runs
 above; this record was committed after them as 1fde392. No tag was made:
-the release is named by its commit (see the README's release table). The seeds drew 48 windows each, so the four draws with
+the release is named by its commit (see "Conwy-BPU releases"). The seeds drew 48 windows each, so the four draws with
 the default one cover part of the die, not all of it; 109 nets keep a
 stacked pin-via pair.

@@ -180,6 +180,13 @@ check.
 Drop and power rest on the macros' typical-only views and are estimates.
 The plan's estimate for the drop was 2% at most.
 
+.. image:: conwy_bpu_dense_routed.png
+   :width: 350
+
+The dense outline routed, 147.4 x 118.8 um (``make LEVEL=conwy_bpu_dense
+picture``). It keeps the first stepping's rows and tables, with each
+channel sized by the nets that it carries out to the band.
+
 ``signoff --release`` then ran on each level in that build, one at a time
 (``--out build/release/LEVEL``):
 
