@@ -105,16 +105,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_cfg_regs.rdata*] -to
 set_false_path -hold -from [get_cells u_cfg_regs.rdata*] -to [get_clocks clk_cfg]
 
 # RESETS
-# The reset pins have no input delay. Their only timed paths end at the clears of two
-# synchronizers each, one for the unit and one for the handshake outputs, and half the clk_cfg
-# period outside would not fit within the 1000 ps bound. The handshake outputs also fall
-# through those clears, but the timer does not trace clear arcs, so that path can carry no
-# bound here.
+# The reset pins have no input delay. Their only timed paths end at the clears of the
+# synchronizers, one for the unit and one for the handshake outputs in each domain and a third
+# for the core reset on clk_cfg, and half the clk_cfg period outside would not fit within the
+# 1000 ps bound. The handshake outputs also fall through those clears, but the timer does
+# not trace clear arcs, so that path can carry no bound here.
 
 # Bound the core reset pin into its synchronizers, because it may fall at any time.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_rst_core.stage* u_rst_core_gate.stage*}]
-# Drop its removal check, because the synchronizers release the reset on clk_core.
-set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_rst_core.stage* u_rst_core_gate.stage*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_rst_core.stage* u_rst_core_gate.stage* u_rst_core_cfg.stage*}]
+# Drop its removal check, because the synchronizers release the reset on their own clock.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_rst_core.stage* u_rst_core_gate.stage* u_rst_core_cfg.stage*}]
 # Bound the register port reset pin into its synchronizers, because it may fall at any time.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells {u_rst_cfg.stage* u_rst_cfg_gate.stage*}]
 # Drop its removal check, because the synchronizers release the reset on clk_cfg.

@@ -3,6 +3,7 @@ module bpu_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        gate_n,       // falls with the reset pin, for the handshake
+  input  logic        core_rst_n,   // falls with the core reset pin
 
   // PORTS
   input  logic        cfg_req,
@@ -23,6 +24,9 @@ module bpu_cfg_port (
 
   logic ack_sync;
   logic ack_q;
+  logic ack_rst_n;
+
+  assign ack_rst_n = rst_n && core_rst_n;
 
   // REQUEST
   // Write flag, address and data are frozen from the request's rise until it falls.
@@ -45,13 +49,13 @@ module bpu_cfg_port (
   // ACKNOWLEDGE
   bpu_sync u_ack_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(ack_rst_n),
     .d    (core_ack),
     .q    (ack_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ack_rst_n) begin
       ack_q <= 1'b0;
     end else begin
       ack_q <= ack_sync;
@@ -64,6 +68,6 @@ module bpu_cfg_port (
     end
   end
 
-  assign cfg_ack = ack_q && gate_n;
+  assign cfg_ack = ack_q && gate_n && core_rst_n;
 
 endmodule

@@ -55,6 +55,7 @@ module bpu_ckpt
   output logic [6:1]            restore_leave,
   output logic [4:0]            restore_ras_ptr,
   output logic [45:0]           restore_ras_top,
+  output logic                  restore_ras,
   output logic                  restore_push,
   output logic                  restore_pop,
   output logic [45:0]           restore_block_pc,
@@ -74,6 +75,7 @@ module bpu_ckpt
   logic [D-1:0] live;
   logic [D-1:0] cancelled;
   logic [D-1:0] saved;
+  logic [D-1:0] ras_saved;              // return-stack fields written in t+2
   logic [SLOT_W-1:0] alloc_q;
   logic [3:0] id_ctr;
 
@@ -120,6 +122,7 @@ module bpu_ckpt
 
   // SLOT BANKS
   logic [D-1:0] late_gclk;
+  logic [D-1:0] late_sel;
 
   for (genvar k = 0; k < D; k++) begin : g_slot
     bpu_clock_gate u_alloc_gate (
@@ -129,9 +132,11 @@ module bpu_ckpt
       .gclk     (slot_gclk[k])
     );
 
+    assign late_sel[k] = st2_valid && (st2_slot == SLOT_W'(k));
+
     bpu_clock_gate u_late_gate (
       .clk      (clk),
-      .enable   (st2_valid && (st2_slot == SLOT_W'(k))),
+      .enable   (late_sel[k]),
       .scan_mode(scan_mode),
       .gclk     (late_gclk[k])
     );
@@ -277,6 +282,10 @@ module bpu_ckpt
     end
   end
 
+  // A slot restored before its own block's t+2 still holds an earlier block's
+  // stack fields. Its block never acted on the stack, which is left as it is.
+  assign restore_ras = |(restore_sel & ras_saved);
+
   assign restart_lp = sel_lp;
   assign restart_pc = sel_pc[18:11];
   assign restore_block_pc = sel_pc;
@@ -324,11 +333,13 @@ module bpu_ckpt
     if (!rst_n) begin
       live <= '0;
       cancelled <= '0;
+      ras_saved <= '0;
       alloc_q <= '0;
       id_ctr <= '0;
     end else begin
       live <= (live & ~freed & ~upd_sel) | alloc_sel;
       cancelled <= (cancelled | freed) & ~alloc_sel;
+      ras_saved <= (ras_saved & ~alloc_sel) | late_sel;
       if (restore) begin
         if (restore_insert) begin
           alloc_q <= (sel_slot == SLOT_W'(D - 1)) ? '0 : sel_slot + SLOT_W'(1);

@@ -10,6 +10,7 @@ module bpu_east_out
   input  pred_t        l0_msg,
   input  logic         ovr_push,
   input  pred_t        ovr_msg,
+  input  logic         flush,        // a redirect registered
 
   input  logic         pred_ready,
   output logic         pred_valid,
@@ -27,11 +28,17 @@ module bpu_east_out
   logic push;
   pred_t incoming;
   logic [3:0] count_next;
+  logic keep;
 
   assign pop = head_valid && pred_ready;
   assign push = l0_push || ovr_push;
   assign incoming = ovr_push ? ovr_msg : l0_msg;
-  assign count_next = count + {3'd0, push} - {3'd0, pop};
+
+  // A redirect drops every queued message but the one on offer, which valid and
+  // ready do not let the unit withdraw, and the receiver discards that one. Nothing
+  // is pushed in a restart cycle.
+  assign keep = head_valid && !pred_ready;
+  assign count_next = flush ? {3'd0, keep} : count + {3'd0, push} - {3'd0, pop};
 
   // ENTRIES
   always_ff @(posedge clk) begin

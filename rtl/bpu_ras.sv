@@ -15,6 +15,7 @@ module bpu_ras
 
   // RESTORE
   input  logic        restore,
+  input  logic        restore_stack,    // the checkpoint's pointer and top were written
   input  logic [4:0]  restore_ptr,
   input  logic [45:0] restore_top,
   input  logic        restore_push,
@@ -46,7 +47,7 @@ module bpu_ras
       held_top_valid <= 1'b0;
     end else begin
       held_valid <= restore && (restore_push || restore_pop);
-      held_top_valid <= restore;
+      held_top_valid <= restore && restore_stack;
     end
   end
 
@@ -82,7 +83,7 @@ module bpu_ras
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ptr_q <= '0;
-    end else if (restore) begin
+    end else if (restore && restore_stack) begin
       ptr_q <= restore_ptr;
     end else if (do_push) begin
       ptr_q <= ptr_up;

@@ -66,6 +66,17 @@ module conwy_bpu
     .rst_n    (cfg_gate_n)
   );
 
+  // The core reset also clears the acknowledge's clk_cfg side, because the core
+  // side's clear is a pulse that clk_cfg may miss.
+  logic cfg_core_rst_n;
+
+  bpu_reset_sync u_rst_core_cfg (
+    .clk      (clk_cfg),
+    .rst_pin_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n    (cfg_core_rst_n)
+  );
+
   // NETS
   logic upd_valid_q;
   upd_t upd_q;
@@ -106,6 +117,7 @@ module conwy_bpu
   logic [6:1] restore_leave;
   logic [4:0] restore_ras_ptr;
   logic [45:0] restore_ras_top;
+  logic restore_ras;
   logic restore_push;
   logic restore_pop;
   logic [45:0] restore_block_pc;
@@ -298,6 +310,7 @@ module conwy_bpu
     .restore_leave    (restore_leave),
     .restore_ras_ptr  (restore_ras_ptr),
     .restore_ras_top  (restore_ras_top),
+    .restore_ras      (restore_ras),
     .restore_push     (restore_push),
     .restore_pop      (restore_pop),
     .restore_block_pc (restore_block_pc),
@@ -564,23 +577,24 @@ module conwy_bpu
   );
 
   bpu_ras u_ras (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .act_valid   (ras_act),
-    .act_push    (ras_push),
-    .act_pop     (ras_pop),
-    .act_pc      (ras_pc),
-    .act_seq     (ras_seq),
-    .act_slot    (ras_slot),
-    .restore     (restore),
-    .restore_ptr (restore_ras_ptr),
-    .restore_top (restore_ras_top),
-    .restore_push(restore_push),
-    .restore_pop (restore_pop),
-    .restore_pc  (restore_block_pc),
-    .restore_slot(restore_slot),
-    .ptr         (ras_ptr),
-    .top         (ras_top)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .act_valid    (ras_act),
+    .act_push     (ras_push),
+    .act_pop      (ras_pop),
+    .act_pc       (ras_pc),
+    .act_seq      (ras_seq),
+    .act_slot     (ras_slot),
+    .restore      (restore),
+    .restore_stack(restore_ras),
+    .restore_ptr  (restore_ras_ptr),
+    .restore_top  (restore_ras_top),
+    .restore_push (restore_push),
+    .restore_pop  (restore_pop),
+    .restore_pc   (restore_block_pc),
+    .restore_slot (restore_slot),
+    .ptr          (ras_ptr),
+    .top          (ras_top)
   );
 
   // UPDATE
@@ -637,6 +651,7 @@ module conwy_bpu
     .l0_msg       (l0_msg),
     .ovr_push     (ovr_push),
     .ovr_msg      (ovr_msg),
+    .flush        (redirect_received),
     .pred_ready   (pred_ready),
     .pred_valid   (pred_valid),
     .pred_data    (pred_data),
@@ -650,6 +665,7 @@ module conwy_bpu
     .clk       (clk_cfg),
     .rst_n     (cfg_rst_n),
     .gate_n    (cfg_gate_n),
+    .core_rst_n(cfg_core_rst_n),
     .cfg_req   (cfg_req),
     .cfg_write (cfg_write),
     .cfg_addr  (cfg_addr),
