@@ -129,4 +129,8 @@ set route_signal_layers M2-M7
 set route_bottom_layer M2
 set groute_adjustment 0.25
 set groute_layer_adjustments {}           ;# layer and share pairs that replace it on single layers
-set groute_options {}                    ;# more options of the first global route
+# Routed with priority by slack, the critical nets between the level-0 pairs
+# take the shortest way over the macros on M6 and leave edges there one track
+# over capacity, at every level. Routed without it, the speed grade's global
+# route had no overflow and its slack before repair was 4 ps better.
+set groute_options {-critical_nets_percentage 0}

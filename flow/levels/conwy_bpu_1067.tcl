@@ -8,10 +8,3 @@ set place_repair_setup 1
 # estimate and up to 31.3 ps by sign-off's extraction, over the 30 ps
 # allowed to port registers. Such leaves now get a delay buffer.
 set cts_early_leaf_ps 20
-
-# ROUTING
-# Routed with priority by slack, the critical nets between the level-0 pairs
-# took the shortest way over the macros and left 11 M6 edges one track over
-# capacity. Routed without it, the global route has no overflow and its
-# slack before repair is 4 ps better.
-set groute_options {-critical_nets_percentage 0}

@@ -48,13 +48,9 @@ set cts_early_leaf_ps 20
 set cts_macro_leaves_after_repair 1
 
 # ROUTING
-# As in the speed grade, the critical nets between the level-0 pairs took
-# the shortest way over the second pair's west macro on M6 when routed with
-# priority by slack, and left four M6 edges one track over capacity.
-set groute_options {-critical_nets_percentage 0}
-# Every later overflow stood on M6 at the pin edges of the level-0 pairs,
-# seven nets against a capacity of six: the nets that the pairs share cross
-# the second pair's macros on M6, the only signal layer over them that runs
-# east to west. M6 holds no cell pins, so it keeps a reserve of 15% where
-# the other layers keep 25%.
+# With the critical nets routed without priority, every overflow left stood
+# on M6 at the pin edges of the level-0 pairs, seven nets against a capacity
+# of six: the nets that the pairs share cross the second pair's macros on M6,
+# the only signal layer over them that runs east to west. M6 holds no cell
+# pins, so it keeps a reserve of 15% where the other layers keep 25%.
 set groute_layer_adjustments {M6 0.15}
