@@ -297,6 +297,10 @@ Clocks
      - 100 MHz (10 ns)
      - asynchronous to ``clk_core``; every crossing is inside the block
 
+``clk_cfg`` may stop while no transfer is in progress (``cfg_req`` and
+``cfg_ack`` low) and no reset is asserted. The core runs on, and the
+register port works again when the clock returns.
+
 Both clocks enter the block's own trees. The port budgets below are counted
 from the block's mean register clock arrival, so the parent's registers at
 each interface must be clocked at that arrival: the core's tree must deliver
@@ -542,16 +546,23 @@ both sign-offs and the own checks of both steppings.
 
 - Frozen: RTL and logic, pins and their order, outline, macros, power grid
   and clock tree. Sign-off's ``frozen`` check compares the ECO's layout with
-  the first stepping's on each of these.
+  the first stepping's on the logic, the pin shapes, the pins' edges and
+  order, the die and core outlines, and the clock tree's cells, places and
+  sinks. In the logic only sizes, buffers, inverter pairs, cloned gates and
+  swaps of like pins may differ, and registers keep their names. Macros and
+  the power grid are kept because the script places no macro and changes no
+  strap of the grid.
 - Allowed: resizing and threshold swaps of standard cells, and added or
   moved buffers, on at most 3% of the standard-cell instances (sign-off goal
   ``eco_changed_pct``), with SLVT at most 28% of the cells (own targets
   script).
-- The script repairs setup with a 5 ps margin and hold only where it fails,
-  locks every unchanged cell during legalization, takes the wires off the
-  nets of changed cells, and routes them again incrementally. Nets that the
-  router then reports in violation lose their wires and are routed again,
-  and the stage fails if any violation is left.
+- The script repairs setup with a 5 ps margin and hold with a margin of
+  -0.5 ps, which leaves hold failures of less than 0.5 ps at the flow's own
+  extraction to sign-off's hold check. It locks every unchanged cell during
+  legalization, takes the wires off the nets of changed cells, and routes
+  them again incrementally. Nets that the router then reports in violation
+  lose their wires and are routed again, and the stage fails if any
+  violation is left.
 - It writes ``eco_changes.csv`` (instance, action, master before and after)
   and ``eco_changes.rpt`` (counts and shares) into its build folder. Run 05
   summarizes its first use.

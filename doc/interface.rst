@@ -351,7 +351,7 @@ transfer once ``cfg_ack`` is low again.
      - ``INVAL``
      - write
      - 0
-     - A write starts a sweep of the tables whose bits are set: [0] level 0, [1] bimodal, [2] to [7] T1 to T6, [8] target buffer. Reads return 0.
+     - A write starts a sweep of the tables whose bits are set: [0] level 0, [1] bimodal, [2] to [7] T1 to T6, [8] target buffer. Bits above 8 are ignored. Reads return 0.
    * - 2
      - ``STATUS``
      - read
@@ -386,19 +386,20 @@ core side first sees the synchronized request:
 3. For ``INVAL``, the sweep writes zeros to every row of the selected tables
    in cycles ``w+6`` to ``w+261``, and no table is read in those cycles.
 4. The unit resumes in cycle ``s`` (``w+6``, or ``w+262`` after a sweep;
-   an ``INVAL`` write with no bit set has no sweep):
+   an ``INVAL`` write with none of bits [8:0] set has no sweep):
    ``upd_ready`` is high again from ``s``, level 0 may step from ``s+1``,
    and the acknowledge is raised on the core side in ``s``.
 
 A request that arrives while a sweep or another write is in progress waits
 for its end, and ``w`` is then the first cycle in which the core side sees it
-and is free. A read captures its data in ``w`` and raises the acknowledge on
-the core side in ``w+1``. A redirect during an ``INVAL`` sweep is applied in
-``r+1`` as usual, and level 0 reads its macros again in ``s``. Counters count
-while a write is in progress. A write to a counter presets it, and an event
-counted at the edge that applies the preset is lost: a transfer in ``w+5``,
-or a redirect offered in ``w+4``, whose count falls at the edge that ends
-``r+1``.
+and is free. After a write, the core side is free from ``s``, also when a
+register port reset withdrew the write. A read captures its data in ``w``
+and raises the acknowledge on the core side in ``w+1``. A redirect during an
+``INVAL`` sweep is applied in ``r+1`` as usual, and level 0 reads its macros
+again in ``s``. Counters count while a write is in progress. A write to a
+counter presets it, and an event counted at the edge that applies the preset
+is lost: a transfer in ``w+5``, or a redirect offered in ``w+4``, whose count
+falls at the edge that ends ``r+1``.
 
 Because a read waits for every write and sweep to end (the reset sweep too),
 and the port carries one transfer at a time, ``STATUS[0]`` always reads 0
@@ -453,12 +454,13 @@ Every redirect is applied. Its id is matched against the live checkpoints:
   without inserting anything, and it is freed with every younger one.
 - Not matched, none live: histories and return stack stay as they are.
 
-In each case the checkpoint counter is rewound, so that the next block gets
-the id after the restored one (matched) or the id of the oldest freed slot
-(not matched), and two live checkpoints never share an id. A redirect
-registered in the same cycle as a restart of an override wins, and the
-override's restart is dropped. Every block in the main predictor's pipeline
-at a restart cycle is cancelled and produces no override.
+In the first two cases the checkpoint counter is rewound, so that the next
+block gets the id after the restored one (matched) or the id of the oldest
+freed slot (not matched), and two live checkpoints never share an id. With
+no live checkpoint, the counter and the slot pointer keep their values. A
+redirect registered in the same cycle as a restart of an override wins, and
+the override's restart is dropped. Every block in the main predictor's
+pipeline at a restart cycle is cancelled and produces no override.
 
 The epoch counts redirects. It advances at the edge that registers the
 redirect, and every message produced from cycle ``r+1`` on carries the new

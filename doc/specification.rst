@@ -304,8 +304,9 @@ tag. In ``t+2``:
 - When the block's lookup was lost to a target-buffer write, the main
   prediction is level 0's (slot, type and conditional slots included),
   except that a taken conditional from level 0 becomes a fall-through if the
-  TAGE direction is not taken. A target-buffer hit predicted not taken
-  carries the entry's conditional slots, a miss carries none.
+  TAGE direction is not taken. That fall-through keeps level 0's conditional
+  slots. A target-buffer hit predicted not taken carries the entry's
+  conditional slots, a miss carries none.
 
 In ``t+3`` the main prediction is compared with level 0's. An override is
 produced when ``OVERRIDE_EN`` is set and the taken bits or the next pcs
@@ -344,16 +345,20 @@ of the block pc of the update). Let ``d`` be the update's taken bit.
 - Target buffer: when the update is mispredicted and the block left by a
   taken branch from its exit slot (``exit_valid`` and ``taken``), the entry
   ``{1, tag, nt_slots, type, exit_slot, next_pc[39:0]}`` is written to the
-  hit way, or on a miss to the way of a replacement bit that toggles on each
-  such write.
+  hit way, or on a miss to the way that the replacement bit names. A block
+  whose lookup was lost to a target-buffer write counts as a miss. A single
+  replacement bit serves the whole buffer. It is 0 after a core reset, is
+  kept by sweeps, and toggles only on a write on a miss.
 - Level 0: the entry of block X is written when the next update (block N)
   is accepted, because the candidate carries N's direction. Candidate
   ``taken_X`` of X's entry gets ``{own=taken_X, valid=1, nt_slots_X,
   d_next, type_X, exit_slot_X, next_pc_X}`` where ``d_next`` is ``taken_N``
   if N's block pc equals X's next pc, else 0. Bit 61 of the other candidate
   is written with ``taken_X`` too. The write is made for every update N
-  accepted while ``TRAIN_EN`` is set, matched or not. The pending X is then replaced by
-  N if N's id matched, else dropped.
+  accepted while ``TRAIN_EN`` is set, matched or not. Every accepted update,
+  with ``TRAIN_EN`` set or not, then replaces the pending X by N if N's id
+  matched and otherwise drops it. A sweep of level 0 keeps the pending X,
+  whose entry the next update writes. A core reset drops it.
 
 Each table gets at most one write per update. Writes use the macros' bit
 masks, so no table is read for training.
