@@ -369,7 +369,10 @@ in the specification (section "Clocks, resets and modes").
    * - ``pred_ready``
      - ignored
    * - ``cfg_ack``
-     - low from the fall of ``rst_cfg_n``, and the request is dropped
+     - low from the fall of ``rst_cfg_n``, and the request is dropped. Low
+       also from the fall of ``rst_core_n`` to the second ``clk_cfg`` edge
+       after it rises, and the request is kept and acknowledged after the
+       core's sweep
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ignored in a ``clk_cfg`` reset. A request that meets a core reset
        waits for the sweep and is then performed
@@ -531,6 +534,10 @@ Back end and fetch target queue
   cycles the 12 checkpoints limit it to 800 blocks per 1000 cycles (run 07).
 - The fetch target queue counts the redirects that it sends, modulo 16, and
   discards every message whose epoch differs from that count.
+- It also discards the message on offer in the cycle after it sends a
+  redirect, if that message is not taken in that cycle. The next message
+  that it takes is that one, whatever its epoch. A redirect drops every
+  other queued message, but the unit cannot withdraw the one on offer.
 - An override replaces the block that its checkpoint id names and cancels
   every younger block in the queue.
 

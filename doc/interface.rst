@@ -319,11 +319,24 @@ queue.
      - a target-buffer write took this block's lookup
 
 A message whose taken bit is 0 has exit slot 7 and type 0 unless a level-0
-candidate says otherwise. The fetch target queue keeps its own epoch, counts
-every redirect that it sends, and accepts but discards any message whose
-epoch differs from its own. Messages that were queued before a redirect are
-therefore dropped by the receiver, because valid and ready do not let the
-unit withdraw a message once offered.
+candidate says otherwise.
+
+A redirect makes every message produced before it stale. At the edge that
+ends ``r+1`` the unit drops every message in its east queue except the one
+on offer in ``r+1``, if that one is not transferred in ``r+1``, because
+valid and ready do not let the unit withdraw a message once offered. The
+fetch target queue follows two rules:
+
+- It keeps its own epoch, counts every redirect that it sends, and accepts
+  but discards any message whose epoch differs from its own.
+- When ``pred_valid`` is high and ``pred_ready`` low in the cycle after it
+  sends a redirect, the message on offer is the next one that it takes,
+  unless a core reset empties the queue first, and it discards that message
+  whatever its epoch.
+
+So every message from before a redirect is dropped by the unit or discarded
+by the receiver, however many redirects come while ``pred_ready`` is low,
+and a message that reaches the epoch rule is at most one redirect old.
 
 Register port
 -------------
@@ -464,8 +477,10 @@ pipeline at a restart cycle is cancelled and produces no override.
 
 The epoch counts redirects. It advances at the edge that registers the
 redirect, and every message produced from cycle ``r+1`` on carries the new
-value, as does ``STATUS``. ``REDIRECTS`` counts at the edge that ends
-``r+1``.
+value, as does ``STATUS``. No message is produced in ``r+1``, and at the edge
+that ends it the east queue drops every message but one on offer and not
+transferred (section "Prediction bus"). ``REDIRECTS`` counts at the edge
+that ends ``r+1``.
 
 Updates
 ~~~~~~~
@@ -497,7 +512,10 @@ ignored while ``clk_core`` is in reset.
 
 The handshake outputs ``upd_ready``, ``pred_valid`` and ``cfg_ack`` fall
 as soon as their domain's reset pin falls, so no transfer completes at the
-edge after a reset is asserted. A core reset empties the east queue.
+edge after a reset is asserted. ``cfg_ack`` also falls with ``rst_core_n``
+and stays low until the second rising edge of ``clk_cfg`` after it rises, so
+an acknowledge that the core side raised before a core reset never reaches
+the port. A core reset empties the east queue.
 
 Where requests meet
 -------------------
@@ -527,7 +545,8 @@ Where requests meet
        a lookup or a training write.
    * - a register request and a core reset
      - The request waits for the reset sweep and is performed after it. A
-       write that was being applied when the reset came is applied again.
+       write that was being applied when the reset came is applied again,
+       also when the core side had already acknowledged it.
    * - a register request and a register port reset
      - A request withdrawn by the reset is finished on the core side but not
        acknowledged. A new request after the reset is performed in full.
@@ -538,4 +557,11 @@ Where requests meet
    * - a redirect or update for a block that was just predicted
      - The back end must not send either earlier than the eighth cycle after
        the block's last message was transferred on the east edge. The order
-       is then free.
+       is then free. A block's override, if any, is at most the third
+       message after its prediction, because one message enters the queue
+       in each cycle and the override is produced in ``t+3``. So the block
+       has no message left to come once the receiver has taken its override
+       or three more messages, or sees ``pred_valid`` low in a cycle three
+       or more cycles after the prediction's transfer. An override that a
+       redirect drops from the queue is never transferred, and the rule
+       then counts from the block's last message that was.

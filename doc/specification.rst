@@ -216,6 +216,9 @@ order, and holds the state from before the block's insertion.
    * - return-stack pointer and top entry
      - 51
      - t+2
+   * - return-stack fields written (cleared at allocation)
+     - 1
+     - t+2
    * - training state: provider, its counter and useful bits, the useful bits of all six tables, alternate direction, TAGE direction, bimodal counter, target-buffer hit and way, lookup lost
      - 27
      - t+2
@@ -242,7 +245,8 @@ redirect, or the main predictor for an override):
 - Level 0 restarts after B.
 
 Restore with no match and live slots: the oldest live slot K is restored
-without an insertion (``ptr = ptr_K``, folds ``f_K``, return stack from K), K
+without an insertion (``ptr = ptr_K``, folds ``f_K``, return stack from K,
+or left as it is if K has not reached ``t+2``), K
 and all younger slots are freed and cancelled, the slot pointer is K's and
 the id counter K's id. Level 0 restarts after K. With no live slot, nothing is
 restored and level 0 restarts after its current block.
@@ -322,7 +326,10 @@ the stack acts on the main prediction when ``OVERRIDE_EN`` is set and on
 level 0's otherwise: a taken call pushes ``{p_C[45:3], slot} + 1`` (pointer
 plus 1, then write), a taken return pops (pointer minus 1). A restore writes
 the saved top back at the saved pointer and sets the pointer, then acts on
-the restored block's outcome in the same way.
+the restored block's outcome in the same way. A restart in ``t+1`` or
+``t+2`` cancels C's ``t+2``, so C never acts on the stack and its checkpoint
+holds no stack fields of its own. A restore of that checkpoint leaves the
+pointer and the entries as they are.
 
 Training
 --------
@@ -418,12 +425,18 @@ the cycle after the synchronized acknowledge rises, together with the rise of
 Each reset pin is asserted asynchronously and released through a two-flop
 reset synchronizer of its domain. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. The minimum length of 4
-cycles covers the synchronizer, one synchronous reset edge, and a margin. A
-reset of one domain alone does this to the other:
+cycles covers the synchronizer, one synchronous reset edge, and a margin.
+The copy of ``rst_core_n`` on ``clk_cfg`` needs no ``clk_cfg`` edge while
+the pin is low, because it is released at the second ``clk_cfg`` edge after
+the pin rises and clears the acknowledge at the first. A reset of one
+domain alone does this to the other:
 
-- ``rst_core_n`` alone: the core side drops its acknowledge. The ``clk_cfg``
-  side keeps its request, which is performed after the reset sweep. A write
-  that was being applied is applied again.
+- ``rst_core_n`` alone: the core side drops its acknowledge. A copy of the
+  core reset, asserted with the pin and released by a synchronizer on
+  ``clk_cfg``, clears the acknowledge's ``clk_cfg`` side and holds
+  ``cfg_ack`` low, so an acknowledge raised before the reset never reaches
+  the port. The ``clk_cfg`` side keeps its request, which is performed after
+  the reset sweep. A write that was being applied is applied again.
 - ``rst_cfg_n`` alone: the request falls. The core side finishes an access in
   progress but does not acknowledge it, and then waits for a new request.
   The registers keep their values.
