@@ -529,15 +529,16 @@ Back end and fetch target queue
   for a cancelled block. An overridden block counts as delivered with its
   override.
 - Send a redirect or update for a block no earlier than the eighth cycle
-  after its last message was transferred. Updates returned within 9 cycles
-  keep the unit at one block a cycle on a program it has learned. At 12
-  cycles the 12 checkpoints limit it to 800 blocks per 1000 cycles (run 07).
-- The fetch target queue counts the redirects that it sends, modulo 16, and
-  discards every message whose epoch differs from that count.
-- It also discards the message on offer in the cycle after it sends a
-  redirect, if that message is not taken in that cycle. The next message
-  that it takes is that one, whatever its epoch. A redirect drops every
-  other queued message, but the unit cannot withdraw the one on offer.
+  after its last kept message was transferred, and only once the receiver
+  knows that no message of it, and no override of an older block, is still
+  to come (interface note, "Where requests meet"). Updates returned within
+  9 cycles keep the unit at one block a cycle on a program it has learned.
+  At 12 cycles the 12 checkpoints limit it to 800 blocks per 1000 cycles
+  (run 07).
+- The fetch target queue discards stale messages by the two rules of the
+  interface note (section "Prediction bus"): by epoch, and the message on
+  offer and not taken in the cycle after it sends a redirect. It clears its
+  epoch and that mark with ``rst_core_n``.
 - An override replaces the block that its checkpoint id names and cancels
   every younger block in the queue.
 

@@ -291,7 +291,7 @@ queue.
      - 0 bimodal, 1 to 6 tagged table
    * - 109:106
      - ``epoch``
-     - count of redirects received, modulo 16
+     - count of redirects received since the core reset, modulo 16
      - the same
    * - 117:110
      - ``cond_slots``
@@ -322,21 +322,28 @@ A message whose taken bit is 0 has exit slot 7 and type 0 unless a level-0
 candidate says otherwise.
 
 A redirect makes every message produced before it stale. At the edge that
-ends ``r+1`` the unit drops every message in its east queue except the one
-on offer in ``r+1``, if that one is not transferred in ``r+1``, because
-valid and ready do not let the unit withdraw a message once offered. The
-fetch target queue follows two rules:
+ends ``r+1`` the unit keeps only the message on offer in ``r+1``, when it is
+not transferred in ``r+1``, and drops every other message in its east queue.
+It cannot drop the one on offer, because valid and ready do not let it
+withdraw a message once offered. Dropped messages are never transferred, so
+``BLOCKS`` and ``OVERRIDES`` do not count them. The fetch target queue
+follows two rules:
 
-- It keeps its own epoch, counts every redirect that it sends, and accepts
-  but discards any message whose epoch differs from its own.
+- It keeps its own epoch, 0 after a core reset, and adds 1 for every
+  redirect that it sends from cycle 0 of the core, the reset sweep
+  included, in the cycle in which it sends it. It discards any message
+  whose epoch differs from its own, so a message taken in the cycle of a
+  redirect is discarded too.
 - When ``pred_valid`` is high and ``pred_ready`` low in the cycle after it
   sends a redirect, the message on offer is the next one that it takes,
-  unless a core reset empties the queue first, and it discards that message
-  whatever its epoch.
+  and it discards that message whatever its epoch. A core reset empties
+  the queue and clears this mark.
 
 So every message from before a redirect is dropped by the unit or discarded
 by the receiver, however many redirects come while ``pred_ready`` is low,
-and a message that reaches the epoch rule is at most one redirect old.
+and a message that reaches the epoch rule is at most one redirect old. The
+epoch is a counter of its own, apart from ``REDIRECTS``, which can be
+written.
 
 Register port
 -------------
@@ -556,12 +563,12 @@ Where requests meet
        order.
    * - a redirect or update for a block that was just predicted
      - The back end must not send either earlier than the eighth cycle after
-       the block's last message was transferred on the east edge. The order
-       is then free. A block's override, if any, is at most the third
-       message after its prediction, because one message enters the queue
-       in each cycle and the override is produced in ``t+3``. So the block
-       has no message left to come once the receiver has taken its override
-       or three more messages, or sees ``pred_valid`` low in a cycle three
-       or more cycles after the prediction's transfer. An override that a
-       redirect drops from the queue is never transferred, and the rule
-       then counts from the block's last message that was.
+       the block's last message that it kept was transferred on the east
+       edge, nor before it knows that no message of the block, and no
+       override of an older block, is still to come. The order is then
+       free. A block's override, if any, is at most the third message after
+       its prediction, because one message enters the queue in each cycle
+       and the override is produced in ``t+3``, and an older block's
+       override comes before it. So the receiver knows once it has taken
+       the block's override or three more messages, or sees ``pred_valid``
+       low in a cycle three or more cycles after the prediction's transfer.
