@@ -114,10 +114,12 @@ $(GROUTE)/$(DESIGN).odb: $(STAMPS)/groute.sha
 	@mkdir -p $(GROUTE)
 	$(call layout,flow/global_route.tcl,$(GROUTE)/global_route.log,STAGE_OUT=$(GROUTE) CTS_ODB=$(CTS)/$(DESIGN).odb SDC_FILE=$(SDC))
 
+$(GROUTE)/route.guide: $(GROUTE)/$(DESIGN).odb
+
 groute: $(GROUTE)/$(DESIGN).odb
 
 # DETAILED ROUTE
-$(STAMPS)/route.sha: $(GROUTE)/$(DESIGN).odb $(SDC) $(FLOW_COMMON) flow/detailed_route.tcl
+$(STAMPS)/route.sha: $(GROUTE)/$(DESIGN).odb $(GROUTE)/route.guide $(SDC) $(FLOW_COMMON) flow/detailed_route.tcl
 $(ROUTE)/$(DESIGN).odb: $(STAMPS)/route.sha
 	@mkdir -p $(ROUTE)
 	$(call layout,flow/detailed_route.tcl,$(ROUTE)/route.log,STAGE_OUT=$(ROUTE) GROUTE_ODB=$(GROUTE)/$(DESIGN).odb SDC_FILE=$(SDC))

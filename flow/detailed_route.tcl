@@ -8,12 +8,16 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # DETAILED ROUTE
+# The router follows the guides of the global route that the last stage
+# judged free of overflow. A fresh global route here came out otherwise at
+# the dense outline, one track over on an edge that the judged one had not
+# used.
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
-file delete $out/congestion.rpt
-global_route -verbose -congestion_report_file $out/congestion.rpt {*}$groute_options
-if {[file exists $out/congestion.rpt]} {
-  stage_fail "the global route overflows ($out/congestion.rpt)"
+set guide_file [file join [file dirname $::env(GROUTE_ODB)] route.guide]
+if {![file isfile $guide_file]} {
+  stage_fail "no guides of the global route ($guide_file)"
 }
+read_guides $guide_file
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
 
 # STACKED PIN VIAS
