@@ -61,12 +61,12 @@
       "+test=redirects",
       "+test=overrides +seed=10",
       "+test=corner +seed=182",
-      "+test=ras +seed=16",
+      "+test=ras,ras_unwritten +seed=16",
       "+test=unmatched +seed=194",
       "+test=btb_burst",
-      "+test=backpressure",
+      "+test=backpressure,epoch_wrap",
       "+test=registers +seed=16",
-      "+test=reset_core",
+      "+test=reset_core,cfg_ack_reset",
       "+test=reset_cfg",
       "+test=sustained"
     ]

@@ -17,6 +17,7 @@ package bpu_model_pkg;
     bit [5:0][10:0] tag_fold;
     bit [4:0] ras_ptr;
     bit [45:0] ras_top;
+    bit ras_saved;                     // pointer and top written in t+2
     bit [2:0] provider;
     bit [2:0] provider_ctr;
     bit [1:0] provider_useful;
@@ -156,7 +157,7 @@ package bpu_model_pkg;
     bit [31:0] blocks_count;
     bit [31:0] overrides_count;
     bit [31:0] redirects_count;
-    bit redirect_to_count;             // registered redirect, counted at the next edge
+    bit redirect_to_count;             // registered redirect, counted and the queue dropped at the next edge
     bit [3:0] epoch;
 
     // TABLES
@@ -241,6 +242,8 @@ package bpu_model_pkg;
     int restores_matched;
     int restores_oldest;
     int restores_none;
+    int restores_unsaved;              // of a checkpoint before its t+2
+    int messages_dropped;
     int max_wrong_path;
     int full_wrong_paths;
     int overrides_full;
@@ -271,6 +274,8 @@ package bpu_model_pkg;
       restores_matched = 0;
       restores_oldest = 0;
       restores_none = 0;
+      restores_unsaved = 0;
+      messages_dropped = 0;
       max_wrong_path = 0;
       full_wrong_paths = 0;
       overrides_full = 0;
@@ -463,7 +468,13 @@ package bpu_model_pkg;
       end
     endfunction
 
+    // A checkpoint restored before its block's t+2 holds another block's fields, and its own
+    // block never acted on the stack, so the stack is left as it is.
     function void ras_restore(model_ckpt_t c);
+      if (!c.ras_saved) begin
+        restores_unsaved++;
+        return;
+      end
       if (ras[c.ras_ptr] != c.ras_top) begin
         ras_repairs++;
         ras_repairs_at[c.ras_ptr]++;
@@ -669,6 +680,7 @@ package bpu_model_pkg;
       k = f.slot;
       ck[k].ras_ptr = ras_ptr;
       ck[k].ras_top = top;
+      ck[k].ras_saved = 1;
       ck[k].provider = 3'(provider);
       ck[k].provider_ctr = provider_ctr;
       ck[k].provider_useful = provider_useful;
@@ -752,6 +764,7 @@ package bpu_model_pkg;
       ck[k].live = 1;
       ck[k].cancelled = 0;
       ck[k].saved = saved;
+      ck[k].ras_saved = 0;
       ck[k].id = id_counter;
       ck[k].pc = cur_pc;
       ck[k].path = cur_lp;
@@ -961,6 +974,7 @@ package bpu_model_pkg;
       bit match_valid;
       int match_slot;
       model_ckpt_t match_ck;
+      bit flush;
 
       x = cycle;
       live_start = live_count();
@@ -1091,6 +1105,7 @@ package bpu_model_pkg;
       upd1 = upd;
 
       // east queue and counters
+      flush = redirect_to_count;
       if (redirect_to_count) redirects_count++;
       redirect_to_count = rdr_valid;
       if (transfer) begin
@@ -1103,6 +1118,17 @@ package bpu_model_pkg;
         end
         if (head.msg.override) overrides_count++;
         else blocks_count++;
+      end
+
+      // A registered redirect drops all but the message on offer and not taken.
+      if (flush) begin
+        while (east.size() > (transfer ? 0 : 1)) begin
+          model_msg_t dropped;
+          dropped = east.pop_back();
+          if (blocks.exists(dropped.seq)) blocks[dropped.seq].queued--;
+          messages_dropped++;
+        end
+        if (produced_valid) model_error("a message entered the east queue in the cycle after a redirect");
       end
       if (produced_valid) begin
         east.push_back(produced);

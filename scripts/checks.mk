@@ -18,7 +18,7 @@ TARGETS_LIMITS ?=
 
 .PHONY: checks checks-eco checks-bad reset-xcheck reset-xcheck-synth reset-xcheck-bad scan-shift scan-shift-bad \
   scan-shift-bad-gates targets targets-utilization targets-slvt targets-clock targets-clock-ss targets-clock-ff \
-  targets-bad
+  targets-bad bench-depth6
 
 checks: reset-xcheck reset-xcheck-synth scan-shift targets
 
@@ -115,3 +115,24 @@ targets-bad:
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/targets.tcl > $(CHECKS)/targets_bad/utilization.log 2>&1
 	grep "FAIL utilization: 51.3.% against 65%" $(CHECKS)/targets_bad/utilization.log
 	@echo "PASS: the dense outline's utilization fails on the first stepping's outline"
+
+# BENCH AT THE SMALLEST DEPTH
+# The epoch-wrap test on a copy of the RTL with CKPT_DEPTH at 6, the least the design allows.
+DEPTH6 ?= $(CHECKS)/depth6
+DEPTH6_CELLS ?= $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+bench-depth6:
+	rm -rf $(DEPTH6) && mkdir -p $(DEPTH6)
+	cp -r rtl $(DEPTH6)/rtl
+	sed -i -E 's/(localparam int CKPT_DEPTH =) [0-9]+;/\1 6;/' $(DEPTH6)/rtl/bpu_pkg.sv
+	grep -q "localparam int CKPT_DEPTH = 6;" $(DEPTH6)/rtl/bpu_pkg.sv
+	ls $(DEPTH6_CELLS) > /dev/null
+	{ echo $(DEPTH6)/rtl/bpu_pkg.sv; ls $(DEPTH6)/rtl/*.sv | grep -v '/bpu_pkg\.sv$$'; \
+	  echo model/fakeregfile_128x64.sv model/fakeram_256x64.sv $(DEPTH6_CELLS) model/bpu_model.sv tb/conwy_bpu_tb.sv | \
+	  tr ' ' '\n'; } > $(DEPTH6)/files.f
+	$(call simulate,$(DEPTH6)/files.f,conwy_bpu_tb,$(DEPTH6)/sim.log,+test=epoch_wrap +period_ns=1.0667) || \
+	  { tail -n 20 $(DEPTH6)/sim.log; false; }
+	grep -E "^(INFO epoch wrap|BENCH )" $(DEPTH6)/sim.log
+	! grep -q "BENCH FAIL" $(DEPTH6)/sim.log
+	grep -q "^BENCH PASS" $(DEPTH6)/sim.log

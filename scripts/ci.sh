@@ -22,6 +22,7 @@ run_step() {
 
 run_step lock signoff lock
 run_step function signoff run signoff/conwy_bpu.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
+run_step bench_depth6 make bench-depth6
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step early signoff run signoff/conwy_bpu.toml --early build/conwy_bpu/place/conwy_bpu.gpl.def --out build/ci/signoff_early

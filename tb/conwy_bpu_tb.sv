@@ -61,6 +61,8 @@ package bpu_tb_pkg;
     bit [45:0] next_pc;
   } outcome_t;
 
+  typedef string string_queue_t [$];
+
   function automatic bit [45:0] pc_at(longint window, int slot);
     return {window[42:0], slot[2:0]};
   endfunction
@@ -482,6 +484,34 @@ package bpu_tb_pkg;
       entry = pc_at(base[0], 0);
     endfunction
 
+    // Calls four deep from a loop: main calls L1, L1 calls L2, L2 calls L3, and L3's first block
+    // calls the leaf f. Every block has a target-buffer set of its own. The handler returns at once.
+    bit [45:0] nest_block;                 // L3's block that calls f
+
+    function bit [45:0] build_nest();
+      longint main_window;
+      longint level [3];
+      longint leaf;
+      main_window = 64'h610;
+      for (int i = 0; i < 3; i++) level[i] = 64'h620 + 64'h10 * longint'(i);
+      leaf = 64'h650;
+      handler_window = 64'h660;
+      handler = pc_at(handler_window, 0);
+      add(pc_at(main_window, 1), BR_CALL, pc_at(level[0], 0), 0, 0);
+      add(pc_at(main_window, 6), BR_JUMP, pc_at(main_window, 0), 0, 0);
+      add(pc_at(level[0], 1), BR_CALL, pc_at(level[1], 0), 0, 0);
+      add(pc_at(level[0], 5), BR_RET, '0, 0, 0);
+      add(pc_at(level[1], 1), BR_CALL, pc_at(level[2], 0), 0, 0);
+      add(pc_at(level[1], 5), BR_RET, '0, 0, 0);
+      add(pc_at(level[2], 2), BR_CALL, pc_at(leaf, 0), 0, 0);
+      add(pc_at(level[2], 6), BR_RET, '0, 0, 0);
+      add(pc_at(leaf, 3), BR_RET, '0, 0, 0);
+      add(pc_at(handler_window, 4), BR_IRET, '0, 0, 0);
+      nest_block = pc_at(level[2], 0);
+      entry = pc_at(main_window, 0);
+      return entry;
+    endfunction
+
     // THROUGHPUT RULES
     int rule_block_pcs;
     int rule_indices;
@@ -723,6 +753,23 @@ module conwy_bpu_tb;
   bit east_held_in_bursts = 0;
   int hold_until = 0;
 
+  // directed cases: sixteen redirects over a held queue, and a restore before its block's t+2
+  bit wrap_on = 0;
+  int wrap_boot = 0;
+  int wrap_first = 0;
+  int wrap_release = 0;
+  int wrap_sent = 0;
+  int wrap_queued = 0;
+  bit [45:0] wrap_pc = '0;
+  bit early_armed = 0;
+  int early_variant = 1;
+  int early_second_at = -1;
+  int early_step_check_at = -1;
+  int early_returns = 0;
+  int early_returns_ok = 0;
+  int early_placed [3];
+  int early_misses = 0;
+
   // fetch target queue of the back end
   typedef struct packed {
     int seq;
@@ -750,6 +797,7 @@ module conwy_bpu_tb;
   upd_entry_t uq [$];
   boot_t boots [$];
   bit [3:0] ftq_epoch = 0;
+  bit discard_next = 0;                  // the message on offer in r+1 and not taken
   bit upd_held = 0;
   upd_t upd_current = '0;
   bit [45:0] exec_pc = '0;
@@ -1184,6 +1232,7 @@ module conwy_bpu_tb;
     upd_t u;
     bit mispredicted;
     bit counted;
+    bit early_first;
     e = ftq[0];
     if (model.blocks.exists(e.seq) && model.blocks[e.seq].cancelled)
       fail($sformatf("block %h of a cancelled path reached execution", e.msg.block_pc));
@@ -1194,7 +1243,9 @@ module conwy_bpu_tb;
     u = '0;
     u.block_pc = e.msg.block_pc;
     u.ckpt_id = e.msg.ckpt_id;
-    if (interrupt_pct > 0 && !prog.in_handler && !prog.is_handler(e.msg.block_pc) && rng.chance(interrupt_pct)) begin
+    early_first = early_interrupt_due(e);
+    if (early_first ||
+        (interrupt_pct > 0 && !prog.in_handler && !prog.is_handler(e.msg.block_pc) && rng.chance(interrupt_pct))) begin
       rdr_t r;
       r = '0;
       r.target = prog.handler;
@@ -1215,6 +1266,7 @@ module conwy_bpu_tb;
       send_redirect(x, r);
       uq.push_back('{data: u, earliest: x});
       interrupts_sent++;
+      if (early_first) early_second_at = x + 1 + early_variant;
       return;
     end
     o = prog.run_block(e.msg.block_pc);
@@ -1230,6 +1282,7 @@ module conwy_bpu_tb;
     u.mispredicted = mispredicted;
     u.nt_slots = o.nt_slots;
     u.exit_valid = o.exit_valid;
+    if (early_returns > 0 && o.taken && o.kind == TYPE_RET) check_early_return(e, o, mispredicted);
     if (e.msg.block_pc == prog.ras_cond_block) ras_repairs_at_cond = model.ras_repairs;
     if (e.msg.block_pc == prog.ras_return_block && ras_repairs_at_cond >= 0 && model.ras_repairs > ras_repairs_at_cond) begin
       ras_case_repairs_seen++;
@@ -1332,7 +1385,8 @@ module conwy_bpu_tb;
 
   function automatic void receive(int x, pred_t m, int seq);
     int idx;
-    if (m.epoch != ftq_epoch) begin
+    if (discard_next || m.epoch != ftq_epoch) begin
+      discard_next = 0;
       if (x <= last_redirect + 1) discard_early++;
       else discard_late++;
       return;
@@ -1494,6 +1548,9 @@ module conwy_bpu_tb;
 
     backend_drive(x);
     if (preset_mode != PRESET_OFF) preset_drive(x);
+    if (wrap_on) wrap_drive(x);
+    if (x == early_second_at) early_second_drive(x);
+    if (x == early_step_check_at) early_step_check(x);
     if (sustained_run) count_lost_cycle(x);
   endfunction
 
@@ -1507,6 +1564,7 @@ module conwy_bpu_tb;
     if (rst_core_n && !model.in_reset) begin
       x = model.cycle;
       if (model.pred_valid_out() && pred_ready) receive(x, model.pred_data_out(), model.head_seq());
+      else if (model.pred_valid_out() && x == last_redirect + 1) discard_next = 1;
       if (upd_valid && model.upd_ready_out()) begin
         upd_held = 0;
         last_upd_taken = x;
@@ -1526,6 +1584,7 @@ module conwy_bpu_tb;
     upd_valid = 1'b0;
     rdr_valid = 1'b0;
     ftq_epoch = 0;
+    discard_next = 0;
     second_bogus = 0;
     follow_up_bogus = 0;
     bursting = 0;
@@ -1554,6 +1613,7 @@ module conwy_bpu_tb;
   task automatic check_handshakes_low(bit core, bit cfg);
     #(0.002);
     if (core && (upd_ready !== 1'b0 || pred_valid !== 1'b0)) fail("upd_ready or pred_valid did not fall with rst_core_n");
+    if (core && cfg_ack !== 1'b0) fail("cfg_ack did not fall with rst_core_n");
     if (cfg && cfg_ack !== 1'b0) fail("cfg_ack did not fall with rst_cfg_n");
     reset_checks++;
   endtask
@@ -1679,8 +1739,8 @@ module conwy_bpu_tb;
     $display("INFO mispredicted conditional %0d, jump %0d, call %0d, return %0d, fall-through %0d",
              mispredicts_by_kind[0], mispredicts_by_kind[1], mispredicts_by_kind[2], mispredicts_by_kind[3],
              mispredicts_by_kind[4]);
-    $display("INFO discarded early %0d late %0d, reads %0d, writes %0d, resets core %0d cfg %0d",
-             discard_early, discard_late, reads_checked, writes_checked, core_resets, cfg_resets);
+    $display("INFO discarded early %0d late %0d, dropped by redirects %0d, reads %0d, writes %0d, resets core %0d cfg %0d",
+             discard_early, discard_late, model.messages_dropped, reads_checked, writes_checked, core_resets, cfg_resets);
   endfunction
 
   function automatic void print_breakdown();
@@ -1717,15 +1777,23 @@ module conwy_bpu_tb;
   end
 
   // TESTS
-  initial begin
-    read_settings();
-    depth = CKPT_DEPTH;
-    rng = new(64'(seed) * 64'd7919 + 64'd17);
-    prog_rng = new(64'(seed) * 64'd104729 + 64'd3);
-    prog = new(rng);
-    $display("INFO test %s seed %0d clk_core %0.4f ns depth %0d", test_name, seed, period_ns, depth);
+  string test_list [$];
 
-    case (test_name)
+  function automatic string_queue_t split_names(string text);
+    string_queue_t names;
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "redirects": run_redirects();
       "overrides": run_overrides();
@@ -1738,8 +1806,68 @@ module conwy_bpu_tb;
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "sustained": run_sustained();
-      default: fail({"unknown test ", test_name});
+      "cfg_ack_reset": run_cfg_ack_reset();
+      "epoch_wrap": run_epoch_wrap();
+      "ras_unwritten": run_ras_unwritten();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Back-end settings as at time 0, for a test that follows another one in the same run. Both
+  // resets stay asserted until the test's own power-on releases them, so that nothing the test
+  // schedules before then acts on the state of the test before it.
+  task automatic restore_defaults();
+    wait (host_state == HOST_IDLE && !host_start);
+    traffic_on = 0;
+    lat_min = 8;
+    lat_max = 8;
+    ready_pct = 100;
+    ready_low_run = 0;
+    interrupt_pct = 0;
+    bogus_pct = 0;
+    wait_full_pct = 0;
+    wait_full_exact = 0;
+    upd_delay_max = 0;
+    update_lag = 0;
+    burst_mode = 0;
+    east_held_in_bursts = 0;
+    hold_until = 0;
+    boots.delete();
+    dummy_update_at_zero = 0;
+    host_start_at_cfg_zero = 0;
+    preset_mode = PRESET_OFF;
+    east_held = 0;
+    sustained_run = 0;
+    window_start = 0;
+    window_end = 0;
+    model.account_from = -1;
+    model.account_to = -1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    on_core_reset();
+    on_cfg_reset();
+  endtask
+
+  initial begin
+    read_settings();
+    depth = CKPT_DEPTH;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    prog_rng = new(64'(seed) * 64'd104729 + 64'd3);
+    prog = new(rng);
+    $display("INFO test %s seed %0d clk_core %0.4f ns depth %0d", test_name, seed, period_ns, depth);
+
+    // Several tests separated by commas run in turn. Each one after the first starts from the
+    // back end's defaults and a power-on reset of its own.
+    test_list = split_names(test_name);
+    foreach (test_list[i]) begin
+      if (failed) break;
+      if (i > 0) begin
+        restore_defaults();
+        prog = new(rng);
+      end
+      test_name = test_list[i];
+      run_test(test_name);
+    end
 
     if (!failed) begin
       print_summary();
@@ -2476,6 +2604,320 @@ module conwy_bpu_tb;
       wait_cycles(40);
     end
     require(cfg_resets >= 68, "register-port resets missing");
+  endtask
+
+  // CORE RESET ACROSS THE REGISTER PORT'S ACKNOWLEDGE
+  // From a core reset until the core side leaves its sweep, no acknowledge may reach cfg_ack.
+  bit ack_barred = 0;
+  bit ack_barred_write = 0;
+  real ack_barred_from = 0.0;
+
+  always @(posedge cfg_ack) begin
+    string access;
+    access = "read";
+    if (ack_barred_write) access = "write";
+    if (!failed && ack_barred)
+      fail($sformatf("cfg_ack rose %0.1f ns after rst_core_n fell, for a %s that the core side acknowledged before the reset",
+                     $realtime - ack_barred_from, access));
+  end
+
+  // Starts a transfer and returns the time of the clk_core edge that raises the core side's
+  // acknowledge: the third after the clk_cfg edge that registers the request for a read, the
+  // eighth for a write (w+6).
+  task automatic start_access(bit write, bit [31:0] data, output real ack_from);
+    wait (host_state == HOST_IDLE && !host_start);
+    host_is_write = write;
+    host_addr = REG_CTRL;
+    host_wdata = data;
+    host_done = 0;
+    host_start = 1;
+    wait (host_state == HOST_REQ);
+    @(posedge clk_cfg);
+    repeat (write ? 8 : 3) @(posedge clk_core);
+    ack_from = $realtime;
+  endtask
+
+  // The crossing as the bench places it: cfg_ack rises two clk_cfg periods after the first
+  // clk_cfg edge that follows the core side's acknowledge.
+  task automatic calibrate_access(bit write, bit [31:0] data);
+    real ack_from;
+    real first_edge;
+    start_access(write, data, ack_from);
+    @(posedge clk_cfg);
+    first_edge = $realtime;
+    wait (cfg_ack === 1'b1);
+    if ($realtime - first_edge - 2.0 * cfg_period_ns > 0.01 || $realtime - first_edge - 2.0 * cfg_period_ns < -0.01)
+      fail($sformatf("cfg_ack rose %0.3f ns after the core side's acknowledge, where the bench expects %0.3f",
+                     $realtime - ack_from, first_edge - ack_from + 2.0 * cfg_period_ns));
+    if (write && (!write_completed || write_ack_time - core_high_ns - ack_from > 0.01 ||
+                  write_ack_time - core_high_ns - ack_from < -0.01))
+      fail("the model's cycle s is not the bench's eighth clk_core edge");
+    wait (host_done);
+  endtask
+
+  // One access with a core reset delay_ns after the core side raised its acknowledge, or after
+  // cfg_ack rose. Returns whether a clk_cfg edge sampled the core side's acknowledge before the
+  // reset cleared it.
+  task automatic ack_reset_point(bit write, bit after_cfg_ack, real delay_ns, output bit sampled);
+    real ack_from;
+    real reset_at;
+    bit acknowledged;
+    bit [31:0] ctrl_before;
+    bit [31:0] expected;
+    bit [31:0] value;
+    ctrl_before = model.reg_value(REG_CTRL);
+    start_access(write, 32'h1, ack_from);
+    if (after_cfg_ack) wait (cfg_ack === 1'b1);
+    #(delay_ns);
+    if (!after_cfg_ack && cfg_ack !== 1'b0) fail("cfg_ack rose before the core reset was placed");
+    reset_at = $realtime;
+    sampled = last_cfg_rise > ack_from;
+    acknowledged = host_state != HOST_REQ;
+    rst_core_n = 1'b0;
+    on_core_reset();
+    ack_barred = 1;
+    ack_barred_write = write;
+    ack_barred_from = reset_at;
+    check_handshakes_low(1, 0);
+
+    // The core side's acknowledge is cleared at the first clk_core edge of the reset.
+    @(posedge clk_core);
+    if (last_cfg_rise > reset_at) sampled = 1;
+    repeat (4) @(posedge clk_core);
+    #(0.4 * period_ns);
+    rst_core_n = 1'b1;
+
+    // The access is performed again after the sweep unless the host saw cfg_ack before the reset.
+    wait (!model.in_reset && model.cycle >= SWEEP_CYCLES);
+    ack_barred = 0;
+    wait (host_done);
+    expected = acknowledged ? ctrl_before : 32'h7;
+    if (!write && host_rdata != expected)
+      fail($sformatf("a read of CTRL across a core reset returned %h, not %h", host_rdata, expected));
+    wait_idle();
+    if (write) begin
+      expected = acknowledged ? 32'h7 : 32'h1;
+      cfg_read_reg(REG_CTRL, value);
+      if (value != expected) fail($sformatf("CTRL reads %h after the sweep, not %h", value, expected));
+    end
+  endtask
+
+  // Reads of CTRL and writes of 1 to it, each with a core reset between the core side's
+  // acknowledge and cfg_ack, then a few with the reset while cfg_ack is high. The delay runs from
+  // 0.2 to 18.3 ns, 0.2, 0.35 or 0.75 ns after a clk_core edge so that the reset meets no edge of
+  // the bench's own, and more finely where a clk_cfg edge may or may not have sampled the
+  // acknowledge. A write's acknowledge comes 1.5 to 2.5 ns before a clk_cfg edge, so the
+  // three delays of the first cycle are never sampled. The crossing starts at a fixed distance
+  // from the clk_cfg edge that registers the request, so the phase between the clocks is stepped
+  // instead by starting each access up to seven clk_cfg cycles later, which moves the clk_core
+  // edges by three eighths of their period each time.
+  task automatic run_cfg_ack_reset();
+    int sampled_count [2];
+    int clear_count [2];
+    int point;
+    bit sampled;
+    real delays [$];
+    delays = '{0.2, 0.35, 0.75};
+    for (int n = 1; n < 18; n++) begin
+      delays.push_back(real'(n) * period_ns + 0.2);
+      if (n < 9) delays.push_back(real'(n) * period_ns + 0.75);
+    end
+    power_on(6, 5);
+    wait_idle();
+    calibrate_access(0, 32'h0);
+    calibrate_access(1, 32'h1);
+    wait_idle();
+    sampled_count = '{0, 0};
+    clear_count = '{0, 0};
+    point = 0;
+    foreach (delays[i]) begin
+      for (int write = 0; write < 2; write++) begin
+        repeat (point % 8) @(posedge clk_cfg);
+        ack_reset_point(write, 0, delays[i], sampled);
+        if (sampled) sampled_count[write]++;
+        else clear_count[write]++;
+        point++;
+      end
+    end
+
+    // resets while cfg_ack is high, before and after the host has seen it
+    for (int i = 0; i < 8; i++) begin
+      repeat (i % 8) @(posedge clk_cfg);
+      ack_reset_point(i % 2, 1, i < 4 ? 2.2 : 7.2, sampled);
+    end
+    $display("INFO core resets after the core side's acknowledge: reads %0d sampled by clk_cfg and %0d not, writes %0d and %0d",
+             sampled_count[0], clear_count[0], sampled_count[1], clear_count[1]);
+    for (int w = 0; w < 2; w++) begin
+      require(sampled_count[w] >= 3, "fewer than 3 resets after a clk_cfg edge had sampled the acknowledge");
+      require(clear_count[w] >= 3, "fewer than 3 resets before any clk_cfg edge had sampled the acknowledge");
+    end
+  endtask
+
+  // SIXTEEN REDIRECTS OVER A HELD EAST QUEUE
+  // The receiver takes messages for four cycles after the redirect to P and then holds pred_ready
+  // low while level 0 fills the queue. Sixteen redirects that each name the first block from P
+  // bring the receiver's epoch back to that of the queued messages.
+  // Runs after the back end, so it overrides pred_ready and rdr_valid.
+  function automatic void wrap_drive(int x);
+    rdr_t r;
+    int k;
+    r = '0;
+    if (x == wrap_boot) begin
+      r.target = wrap_pc;
+      r.taken = 1'b1;
+      r.kind = TYPE_JUMP;
+      send_redirect(x, r);
+    end
+    pred_ready = (x > wrap_boot && x <= wrap_boot + 4) || (wrap_sent == 16 && x >= wrap_release);
+
+    // Each redirect names the first block from P, which was delivered and stays live.
+    if (x >= wrap_first && wrap_sent < 16 && (x - wrap_first) % 10 == 0) begin
+      k = model.oldest_live_slot();
+      if (k < 0 || model.ck[k].pc != wrap_pc) begin
+        fail("the oldest live block is not the first block from P");
+        return;
+      end
+      if (wrap_sent == 0) begin
+        wrap_queued = model.east.size();
+        if (ftq.size() == 0 || ftq[0].msg.block_pc != wrap_pc || ftq[0].msg.ckpt_id != model.ck[k].id)
+          fail("the first block from P was not delivered");
+      end
+      r.target = wrap_pc + 46'h1000;
+      r.ckpt_id = model.ck[k].id;
+      r.taken = 1'b0;
+      r.kind = TYPE_COND;
+      r.slot = 3'd7;
+      send_redirect(x, r);
+      wrap_sent++;
+      if (wrap_sent == 16) wrap_release = x + 200;
+    end
+  endfunction
+
+  // With cold tables every block falls through, so the path from P and the path from the
+  // redirects' target are runs of sequential windows.
+  task automatic run_epoch_wrap();
+    bit [45:0] expected;
+    int early_before;
+    int late_before;
+    power_on(6, 5);
+    early_before = discard_early;
+    late_before = discard_late;
+    wrap_pc = pc_at(64'h700, 0);
+    wrap_boot = SWEEP_CYCLES + 4;
+    wrap_first = wrap_boot + 24;
+    wrap_sent = 0;
+    wrap_on = 1;
+    wait_cycle(wrap_first + 160);
+    require(wrap_sent == 16, "the sixteen redirects were not sent");
+    wait_cycle(wrap_release + 60);
+    wrap_on = 0;
+    $display("INFO epoch wrap: %0d messages queued at the first of 16 redirects, %0d accepted after the last, discarded early %0d late %0d",
+             wrap_queued, ftq.size(), discard_early - early_before, discard_late - late_before);
+    require(ftq.size() >= 4, "fewer than 4 blocks accepted after the last redirect");
+    expected = wrap_pc + 46'h1000;
+    foreach (ftq[i]) begin
+      if (ftq[i].msg.block_pc != expected) begin
+        $display("MISMATCH accepted block %0d after the last redirect: block_pc %h, expected %h", i, ftq[i].msg.block_pc,
+                 expected);
+        if (i == 0) fail($sformatf("the first block accepted after the last of 16 redirects starts at %h, not at the redirect's target %h",
+                                   ftq[i].msg.block_pc, expected));
+        else fail($sformatf("block %0d accepted after the last redirect starts at %h, not at its predecessor's next pc %h", i,
+                            ftq[i].msg.block_pc, expected));
+        break;
+      end
+      expected = ftq[i].msg.next_pc;
+    end
+  endtask
+
+  // RETURN STACK AFTER A RESTORE BEFORE ITS BLOCK'S T+2
+  // An interrupt on L3's block B, sent with B's update, restores B and leaves no checkpoint live.
+  // Level 0 steps on the handler K in t into the slot after B's, which still holds the pointer that
+  // f's block saved after B's call. An interrupt that matches no live checkpoint then restarts in
+  // t+1 or t+2 (early_variant 1 or 2) with K's pc as its target.
+
+  function automatic bit early_interrupt_due(ftq_entry_t e);
+    if (!early_armed || e.msg.block_pc != prog.nest_block || prog.in_handler) return 0;
+    if (uq.size() != 0 || upd_held || !model.upd_ready_out()) return 0;
+    early_armed = 0;
+    return 1;
+  endfunction
+
+  function automatic void early_second_drive(int x);
+    int k;
+    bit placed;
+    early_second_at = -1;
+    if (early_variant == 1) begin
+      k = model.slot_ptr;
+      placed = model.live_count() == 0 && model.has_current && model.cur_pc == prog.handler;
+    end else begin
+      k = model.oldest_live_slot();
+      placed = model.live_count() == 1 && model.oldest_live_step() == x - 1;
+    end
+    placed = placed && !rdr_valid && k >= 0 && model.ck[k].ras_ptr != model.ras_ptr;
+    if (!placed) begin
+      early_misses++;
+      return;
+    end
+    fire_bogus(x);
+    early_placed[early_variant]++;
+    early_returns = 4;
+    if (early_variant == 1) early_step_check_at = x + 1;
+  endfunction
+
+  function automatic void early_step_check(int x);
+    early_step_check_at = -1;
+    if (model.live_count() != 1 || model.oldest_live_step() != x - 1) fail("the handler's block did not step in t");
+  endfunction
+
+  function automatic void check_early_return(ftq_entry_t e, outcome_t o, bit mispredicted);
+    model_block_t b;
+    bit level0_right;
+    string by;
+    early_returns--;
+    if (!model.blocks.exists(e.seq)) begin
+      fail("a delivered block has no record in the model");
+      return;
+    end
+    b = model.blocks[e.seq];
+    level0_right = b.level0.taken == o.taken && b.level0.next_pc == o.next_pc;
+    by = "";
+    if (b.overridden) by = " by an override";
+    if (mispredicted || (b.overridden && level0_right)) begin
+      fail($sformatf("return of block %h after a restore before its block's t+2 predicted to %h%s, the program returns to %h",
+                     e.msg.block_pc, e.msg.next_pc, by, o.next_pc));
+      return;
+    end
+    early_returns_ok++;
+  endfunction
+
+  task automatic run_ras_unwritten();
+    bit [45:0] boot_pc;
+    int bound;
+    int unsaved_before;
+    boot_pc = prog.build_nest();
+    lat_min = 8;
+    lat_max = 8;
+    traffic_on = 1;
+    schedule_boot(0, boot_pc);
+    power_on(6, 5);
+    wait_cycle(2000);
+    early_placed = '{0, 0, 0};
+    unsaved_before = model.restores_unsaved;
+    bound = model.cycle + 20000;
+    while (early_placed[1] + early_placed[2] < 6 && model.cycle < bound) begin
+      early_variant = 1 + (early_placed[1] + early_placed[2]) % 2;
+      early_armed = 1;
+      while ((early_armed || early_second_at >= 0 || early_returns > 0) && model.cycle < bound)
+        wait_cycle(model.cycle + 1);
+      wait_cycles(200);
+    end
+    early_armed = 0;
+    $display("INFO restores before the block's t+2: %0d restarting in t+1 and %0d in t+2, %0d not placed, returns checked %0d, model's count %0d",
+             early_placed[1], early_placed[2], early_misses, early_returns_ok, model.restores_unsaved - unsaved_before);
+    require(early_placed[1] >= 3 && early_placed[2] >= 3, "fewer than 3 restores before t+2 of each kind");
+    require(model.restores_unsaved - unsaved_before == early_placed[1] + early_placed[2],
+            "the model did not see each restore before t+2");
+    require(early_returns_ok >= 24, "fewer than 4 returns checked after each restore");
   endtask
 
 endmodule
