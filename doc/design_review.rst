@@ -288,3 +288,119 @@ sound. The faults below were found, and the specification was fixed.
      - The specification states that the 1.25:1 is the core's, as in the
        first stepping (die 1.242:1).
      - floorplan check (core aspect)
+
+Defects after release 1.2
+-------------------------
+
+Three functional defects were found in the RTL of release 1.2. They were
+mended in one RTL change and laid out once at every level (run 14). Each
+has a testbench run that failed on the old RTL and passes on the new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The host writes ``CTRL`` = 1, the core side applies it and raises its
+       acknowledge in ``s``, and ``rst_core_n`` falls before ``cfg_ack``
+       rises. Where a ``clk_cfg`` edge had sampled the acknowledge before
+       the reset cleared it, ``cfg_ack`` rose 19 to 26 ns after the reset
+       began, the host ended the transfer, and ``CTRL`` read 7 after the
+       sweep. A read could likewise be acknowledged in reset.
+     - high
+     - A copy of the core reset, asserted with the pin and released on
+       ``clk_cfg``, clears the acknowledge's ``clk_cfg`` side and gates
+       ``cfg_ack``. The request stays up and is performed after the sweep.
+     - ``cfg_ack_reset`` (sign-off run with ``reset_core``), and every core
+       reset of the bench checks that ``cfg_ack`` falls with the pin
+   * - F2
+     - With ``pred_ready`` low, sixteen redirects after the one that set the
+       epoch brought the receiver's 4-bit count back to the epoch of six
+       queued messages of a cancelled path, which it accepted as current
+       (four at ``CKPT_DEPTH`` 6).
+     - high
+     - A redirect drops every queued message but the one on offer and not
+       taken in ``r+1``, which the unit cannot withdraw, and the receiver
+       discards that one whatever its epoch. This changes the east edge's
+       rule (E1 to E5 below).
+     - ``epoch_wrap`` (sign-off run with ``backpressure``), and ``make
+       bench-depth6`` at ``CKPT_DEPTH`` 6 (CI)
+   * - F3
+     - An unmatched redirect whose restart came in ``t+1`` or ``t+2`` of the
+       oldest live block restored the return stack from that block's slot,
+       which still held an earlier block's pointer and top. The returns
+       that followed were overridden onto wrong targets.
+     - medium
+     - Each slot has a flag, cleared at allocation and set by the ``t+2``
+       write. A restore of a slot without it leaves the stack as it is. The
+       other field written in ``t+2``, the training state, is read only by
+       an update that matches a live slot, and the back end's rule keeps
+       every update at least eight cycles after the block's prediction.
+     - ``ras_unwritten`` (sign-off run with ``ras`` at seed 16), restarts in
+       ``t+1`` and ``t+2``
+
+The new rule of the east edge was read, as the plan was, with the
+requirements alone, by a reader who had no part in it, and worked through
+with concrete cases. The sixteen-redirect case, a message taken in ``r+1``,
+redirects in consecutive cycles, an override produced in ``r`` or due in
+``r+1``, redirects during a sweep or a register write, and the step limit
+held. The faults below were found in the words, and the interface note
+was fixed. No RTL change followed from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No document said what the receiver's epoch is after a core reset, or
+       which redirects it counts. A receiver that kept its count through a
+       reset of the unit would discard every later message.
+     - high
+     - The receiver's epoch is 0 after a core reset and counts every
+       redirect sent from cycle 0, the reset sweep included. The core reset
+       also clears its mark of the message on offer.
+     - ``reset_core`` (the bench's back end clears its epoch in a core
+       reset)
+   * - E2
+     - A message taken in the cycle in which the redirect is sent could be
+       accepted by a receiver whose count advances a cycle late.
+     - medium
+     - The count includes a redirect from the cycle in which it is sent, so
+       that message is discarded.
+     - none needed (words)
+   * - E3
+     - An override of an older block, held in the queue by ``pred_ready``,
+       cancels a younger block inside the unit, and a new block reuses its
+       id. Eight cycles after the younger block's own last message, a
+       redirect for it was allowed and matched the new block.
+     - medium
+     - The back end must also know that no message of the block and no
+       override of an older block is still to come. The interface note
+       says how it knows: the block's override or three more messages
+       taken, or ``pred_valid`` low three cycles after the prediction.
+     - none; the bench's back end was not checked against these words
+   * - E4
+     - A kept override on offer after a redirect made the legality of that
+       redirect depend on ``pred_ready`` in a later cycle.
+     - low
+     - The eight cycles count from the last message that the receiver kept.
+     - none needed (words)
+   * - E5
+     - The drop sentence could be read as conditional, the epoch could be
+       taken for ``REDIRECTS[3:0]`` (which can be written), the integration
+       notes restated the rule with differences, and the counters' handling
+       of dropped messages was not stated.
+     - low
+     - Reworded. The integration notes point to the interface note, and
+       ``BLOCKS`` and ``OVERRIDES`` do not count dropped messages.
+     - none needed (words)
