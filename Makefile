@@ -59,8 +59,10 @@ $(STAMPS)/%.sha: FORCE
 # SYNTHESIS
 ifeq ($(LEVEL),$(DENSE))
 .PHONY: base-synth
+# The first stepping synthesizes without a period of the caller's level, so
+# that its stamp stays the same from either level.
 base-synth:
-	$(MAKE) LEVEL=$(DESIGN) synth
+	env -u CORE_PERIOD $(MAKE) LEVEL=$(DESIGN) synth
 $(SYNTH)/$(DESIGN).v: base-synth
 else
 $(STAMPS)/synth.sha: $(RTL) $(SDC) tools/synth.tcl
