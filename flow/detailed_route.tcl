@@ -93,6 +93,77 @@ if {[llength $names] > 0} {
   stage_fail "[llength $names] nets keep stacked pin vias: [lrange $names 0 9]"
 }
 
+# TEST NETS
+# The mission constraints hold scan_en and scan_mode at 0, so no repair sees
+# the slew on their trees, and the repair on global routes can leave a weak
+# inverter there: at the speed grade an INVx1 on the scan_mode tree drove
+# 25 fF at 0.41 ns by sign-off against 0.32 ns. Their slew and load are
+# judged here on the routed wires with the case analysis lifted. Where any
+# fails, the design is repaired, the cells that kept their master are locked
+# for legalization, and the nets of changed cells are routed again.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -violators > $out/test_nets_before.rpt
+set report [open $out/test_nets_before.rpt]
+set violations [regexp -all {VIOLATED} [read $report]]
+close $report
+if {$violations > 0} {
+  set start_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route
+  global_route -start_incremental
+  repair_design
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed [open $out/test_nets_changes.csv w]
+  puts $changed "instance,master_before,master_after"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq $master} {
+      continue
+    }
+    puts $changed "$name,[expr {[dict exists $start_masters $name] ? [dict get $start_masters $name] : {}}],$master"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $changed
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer M7
+  if {[detailed_route_num_drvs] > 0} {
+    stage_fail "[detailed_route_num_drvs] router violations after the repair of the test nets"
+  }
+
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_check_types -max_slew -max_capacitance -violators > $out/test_nets_after.rpt
+  set report [open $out/test_nets_after.rpt]
+  set left [regexp -all {VIOLATED} [read $report]]
+  close $report
+  if {$left > 0} {
+    stage_fail "$left slew or load violations left on the routed wires ($out/test_nets_after.rpt)"
+  }
+}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # FILL
 # Fill cells carry only the rails, so they go in after routing.
 filler_placement $fill_cells
