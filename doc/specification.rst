@@ -719,10 +719,10 @@ the west, main predictor and return stack in the middle, the east queue at
 the east. The tables' own logic stands in their channels and at their
 mouths.
 
-.. image:: ../runs/conwy_bpu_dense_routed.png
+.. image:: ../runs/conwy_bpu_dense_routed_run14.png
    :width: 350
 
-The dense outline as routed in run 13, 147.4 x 118.8 um.
+The dense outline as routed in run 14, 147.4 x 118.8 um.
 
 Level 0. The two pairs stand side by side in the north row, so the four
 macros' pin columns lie at x 36.9, 48.2, 66.1 and 77.2 um (40.3 um apart

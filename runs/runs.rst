@@ -316,13 +316,104 @@ violations.
      - 0
      - 0
      - 5,943
+   * - 14 mended RTL, first stepping l1
+     - 930a6bc
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 14 first stepping l2
+     - 6e8d04c
+     - detailed route
+     - +37.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 
+   * - 14 dense outline d1
+     - 6e8d04c
+     - detailed route, its own global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 14 dense outline d3, cells swelled from 0.85
+     - 6e8d04c
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 14 dense outline d4, routed from the judged guides
+     - 90d68cf
+     - detailed route
+     - +40.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 
+   * - 14 clean checkout, speed grade g1
+     - 837cb30
+     - sign-off, whole (failed electrical)
+     - +27.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,981
+   * - 14 clean checkout, first stepping
+     - 1982a75
+     - sign-off, whole
+     - +44.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,955
+   * - 14 clean checkout, ECO at 1025.6 ps
+     - 1982a75
+     - sign-off, whole
+     - +14.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,955
+   * - 14 clean checkout, speed grade at 937.5 ps
+     - 1982a75
+     - sign-off, whole
+     - +27.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,981
+   * - 14 clean checkout, dense outline
+     - 1982a75
+     - sign-off, whole
+     - +41.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,936
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
 ``10-release-1.0.1.rst``, ``11-speed-grade.rst``, ``12-release-1.1.1.rst``,
-``13-dense-outline.rst``. ``signoff.csv`` holds the figures of the last
-whole sign-off run, written by the sign-off command's record option.
+``13-dense-outline.rst``, ``14-mends.rst``. ``signoff.csv`` holds the
+figures of the last whole sign-off run, written by the sign-off command's
+record option.
 ``drc_windows_conwy_bpu.csv``, ``drc_windows_conwy_bpu_eco.csv`` (run 10)
 and ``drc_windows_conwy_bpu_1067.csv`` (run 11) are written by
 ``scripts/drc_windows.py`` from the drc draws (the windows each draw
@@ -339,3 +430,9 @@ LEVEL=conwy_bpu_1067 picture``) from run 11.
 voltage table (``make drop-map``).
 ``regress_5a87f7b.txt`` and ``regress_f507e69.txt`` are the summaries
 that ``make regress`` and ``make regress-commit`` wrote in run 12.
+``conwy_bpu_routed_run14.png``, ``conwy_bpu_1067_routed_run14.png`` and
+``conwy_bpu_dense_routed_run14.png`` are the routed layouts of run 14
+(``make picture`` at each level), ``drc_windows_run14_conwy_bpu.csv`` the
+windows of its drc draws on the first stepping, and
+``regress_d63a763_verilator.txt`` and ``regress_d63a763_simulator.txt``
+the summaries that ``make regress`` wrote in run 14.
