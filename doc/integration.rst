@@ -306,7 +306,7 @@ from the block's mean register clock arrival, so the parent's registers at
 each interface must be clocked at that arrival: the core's tree must deliver
 its clock to the back end and the queue as late as the block's insertion
 delay after ``clk_core`` reaches the pin. The Liberty views carry that
-delay on the clock pins. Figures from the sign-off run of run 10 (first
+delay on the clock pins. Figures from the sign-off run of run 14 (first
 stepping) and the own targets script on that layout with sign-off's
 extraction:
 
@@ -316,27 +316,27 @@ extraction:
    * - figure
      - SS
      - FF
-   * - ``clk_core`` insertion, mean over 8,598 registers
-     - 281 ps
-     - 151 ps
-   * - ``clk_cfg`` insertion, mean over 77 registers
-     - 136 ps
-     - 73 ps
+   * - ``clk_core`` insertion, mean over 8,610 registers
+     - 313 ps
+     - 166 ps
+   * - ``clk_cfg`` insertion, mean over 79 registers
+     - 148 ps
+     - 80 ps
    * - ``clk_core`` skew over all registers (sign-off)
-     - 34 ps
+     - 56 ps
      -
    * - west port registers, farthest from the mean
-     - 8.6 ps
-     - 10.7 ps
+     - 14.1 ps
+     - 5.1 ps
    * - east port registers, farthest from the mean
-     - 10.9 ps
-     - 8.4 ps
+     - 26.7 ps
+     - 13.4 ps
    * - register port (``clk_cfg``), farthest from the mean
-     - 2.2 ps
-     - 2.4 ps
+     - 3.1 ps
+     - 2.0 ps
 
-The ECO keeps the clock tree, and the ECO stepping's port registers measure
-within 0.1 ps of these.
+The ECO keeps the clock tree, and in run 14 the ECO stepping's port
+registers measure within 0.1 ps of these.
 
 Resets
 ------
@@ -435,7 +435,7 @@ Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high.
 synchronizers' outputs inactive. Every port has a budget of 50% of the
 10 ns shift period outside. The ASAP7 scan flop has only an inverted output,
 so the value at a chain output is inverted once for each flop it has
-passed. Chain lengths from the floorplan check of run 10:
+passed. Chain lengths from the floorplan and scan shift checks of run 14:
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +444,11 @@ passed. Chain lengths from the floorplan check of run 10:
      - ports
      - clock
      - flops
-   * - 0 to 13
+   * - 0, 8
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk_core``
      - 537 each
-   * - 14, 15
+   * - 1 to 7, 9 to 15
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk_core``
      - 538 each
@@ -476,14 +476,14 @@ chip's grid.
    :header-rows: 1
 
    * - stepping
-     - block's drop (run 10)
+     - block's drop (run 14)
      - left to the chip's grid
    * - 937.5 MHz
      - 1.32% (9.2 mV)
      - 1.68%
    * - 975 MHz
-     - 1.35% (9.4 mV)
-     - 1.65%
+     - 1.34% (9.4 mV)
+     - 1.66%
 
 Both drops are estimates, because the macros' current comes from their
 typical-only views and the limits' stated power.
@@ -492,7 +492,7 @@ Power
 -----
 
 At the activity of the sustained run (one block a cycle, run 07), typical
-corner, from the sign-off runs of run 10. Every figure rests on the macros'
+corner, from the sign-off runs of run 14. Every figure rests on the macros'
 typical-only views and their stated power, so all are estimates.
 
 .. list-table::
@@ -508,14 +508,14 @@ typical-only views and their stated power, so all are estimates.
      - 57.9 mW
      - 60.1 mW
    * - clock tree and clock gates
-     - 3.9 mW
-     - 4.1 mW
+     - 3.8 mW
+     - 4.0 mW
    * - other standard cells
-     - 9.4 mW
+     - 9.3 mW
      - 9.7 mW
    * - total
-     - 149.2 mW
-     - 151.9 mW
+     - 149.0 mW
+     - 151.7 mW
 
 The split is written by ``scripts/power_split.py`` from each run's power
 report. Leakage is 2.46 mW, almost all of it in the macro views. At the
@@ -574,9 +574,11 @@ both sign-offs and the own checks of both steppings.
 - It writes ``eco_changes.csv`` (instance, action, master before and after)
   and ``eco_changes.rpt`` (counts and shares) into its build folder. Run 05
   summarizes its first use.
-- Since signals route from M2 up (release 1.0.1), the first stepping's
-  layout meets 1025.6 ps by itself, and the ECO changed no cell (run 10).
-  The stepping stays a separate sign-off of that layout at its own period.
+- In run 14 the ECO resized one cell on the first stepping's layout (an
+  OR2x2 moved from the regular to the low threshold), 0.00% of the
+  standard-cell instances (``eco_changed_pct``). The stepping then meets
+  1025.6 ps with +14.1 ps of setup at SS and +6.9 ps of hold at FF, and is
+  signed off separately at its own period.
 
 The 1066.7 MHz speed grade
 --------------------------
@@ -606,27 +608,28 @@ Different:
   468.75 ps for the back end's interface and 375 ps for the predictions.
 - Its own netlist, placement and clock tree, so its timing views, SPEF and
   insertion delays are its own and replace neither stepping's.
-- Clock insertion (run 11, own targets script on sign-off's extraction):
-  ``clk_core`` 281.8 ps at SS and 151.2 ps at FF, mean over 8,598
-  registers, within 0.6 ps of the first stepping's, so a parent balanced
-  for the steppings needs no change on ``clk_core``; ``clk_cfg`` 104.3 ps
-  and 57.6 ps, about 32 ps and 15 ps less than the steppings', which the
-  register port's parent registers see (its budget is 4,500 ps outside). The spread over all
-  registers is 71.6 ps against 33.5 ps (sign-off), inside the block; the
-  port registers stand within 11.7 ps of the mean at SS and 7.0 ps at FF.
-  The Liberty views carry the grade's own insertion delays.
-- Power at the sustained activity, typical corner (run 11): 158.6 mW
-  against 149.2 mW at 937.5 MHz: 78.0 mW of the macros' stated power,
-  65.5 mW that the macro views add, 4.4 mW in the clock tree and gates,
-  10.8 mW in the other standard cells. Leakage is 2.46 mW, 1.55% of it.
+- Clock insertion (run 14, own targets script on sign-off's extraction):
+  ``clk_core`` 267.1 ps at SS and 143.3 ps at FF, mean over 8,610
+  registers, 45.6 ps and 22.7 ps earlier than the first stepping's, so a
+  parent balanced for the steppings must be balanced again on
+  ``clk_core`` for the grade; ``clk_cfg`` 114.2 ps and 61.1 ps, about
+  34 ps and 19 ps less than the steppings', which the register port's
+  parent registers see (its budget is 4,500 ps outside). The spread over
+  all registers is 38.0 ps against 56.4 ps (sign-off), inside the block;
+  the port registers stand within 12.8 ps of the mean at SS and 6.7 ps at
+  FF. The Liberty views carry the grade's own insertion delays.
+- Power at the sustained activity, typical corner (run 14): 158.4 mW
+  against 149.0 mW at 937.5 MHz: 78.0 mW of the macros' stated power,
+  65.5 mW that the macro views add, 4.2 mW in the clock tree and gates,
+  10.7 mW in the other standard cells. Leakage is 2.47 mW, 1.56% of it.
   An estimate, as for the steppings.
-- Static IR drop of the block (run 11): VDD 1.37% (9.59 mV), VSS 1.41%
-  (9.89 mV), which leaves 1.59% of the 3% to the chip's grid, against
+- Static IR drop of the block (run 14): VDD 1.36% (9.55 mV), VSS 1.41%
+  (9.86 mV), which leaves 1.59% of the 3% to the chip's grid, against
   1.68% for the first stepping.
-- Timing (run 11): setup +37.7 ps at SS, hold +7.1 ps at FF; the views'
-  arcs are the grade's. In the read-back top its views routed with no
-  violation, with +376.6 ps of setup and +35.3 ps of hold on the seven
-  interface paths.
+- Timing (run 14): setup +27.1 ps at SS, hold +8.3 ps at FF; the views'
+  arcs are the grade's. In the read-back of run 11's layout, its views
+  routed with no violation, with +376.6 ps of setup and +35.3 ps of hold
+  on the seven interface paths.
 
 The dense outline
 -----------------
@@ -660,24 +663,24 @@ Different:
   ``clk_core`` is at x 71.82 um on the south edge (table below). A parent
   that takes the dense block needs its own channels to the pins.
 - Its own placement and clock tree, so its timing views, SPEF and insertion
-  delays are its own. Clock insertion (run 13, sign-off's extraction):
-  ``clk_core`` 289.3 ps at SS and 154.5 ps at FF, mean over the registers,
-  7.5 ps and 3.3 ps later than the first stepping's; ``clk_cfg`` 154.8 ps
-  and 81.3 ps. The spread over all registers is 52.6 ps (sign-off), and the
-  port registers stand within 16.6 ps of the mean at SS and 8.1 ps at FF
-  (own targets script).
-- Timing (run 13): setup +72.8 ps at SS, hold +8.7 ps at FF.
-- Static IR drop of the block (run 13): VDD 1.64% (11.5 mV), VSS 1.39%
-  (9.75 mV), which leaves 1.36% of the 3% to the chip's grid, against
+  delays are its own. Clock insertion (run 14, sign-off's extraction):
+  ``clk_core`` 266.6 ps at SS and 142.9 ps at FF, mean over the registers,
+  46.1 ps and 23.1 ps earlier than the first stepping's; ``clk_cfg``
+  131.0 ps and 70.0 ps. The spread over all registers is 58.6 ps
+  (sign-off), and the port registers stand within 17.8 ps of the mean at
+  SS and 8.2 ps at FF (own targets script).
+- Timing (run 14): setup +41.5 ps at SS, hold +5.8 ps at FF.
+- Static IR drop of the block (run 14): VDD 1.64% (11.5 mV), VSS 1.39%
+  (9.74 mV), which leaves 1.36% of the 3% to the chip's grid, against
   1.68% for the first stepping. An estimate, as for the steppings.
-- Power at the sustained activity, typical corner (run 13): 148.8 mW, of
+- Power at the sustained activity, typical corner (run 14): 148.7 mW, of
   which 135.9 mW in the macros and 2.46 mW of leakage. An estimate.
 - The level's own limits set its die at 65.8% starting utilization, where
   the requirements place the product's outline at 52%; that departure
   stands open in the sign-off pending list.
 
 The dense block's pins, written by ``scripts/pin_table.py --rst`` from its
-routed DEF (run 13):
+routed DEF (run 14):
 
 .. list-table::
    :header-rows: 1
