@@ -325,5 +325,10 @@ Not done
   sign-off run's own draw covered 132 of 238 windows
   (``drc_windows_run14_conwy_bpu.csv``). The other levels had only the
   sign-off run's own draw of 48 windows.
-- ``make integration-readback`` was not run, and the read-back figures of
-  the integration notes are of the earlier layouts.
+- ``make handoff`` ran in the second clean clone after the sign-off (8
+  threads, 72 seconds) and wrote the four hand-offs, whose manifests name
+  1982a75-dirty because the record option had rewritten ``signoff.csv``
+  there. The first three pin tables are equal, and the dense one has their
+  edges, layers and order. ``make integration-readback`` was not run, so
+  the read-back figures of the integration notes are of the earlier
+  layouts.
