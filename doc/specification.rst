@@ -610,20 +610,20 @@ Dense outline
 -------------
 
 The level ``conwy_bpu_dense`` lays out the first stepping's synthesized
-netlist (RTL c1e2e3a) at 937.5 MHz in an outline about a fifth smaller, at
-65% starting utilization in the same shape. Clocks, modes, uncertainty, port
-budgets, pin sides and pin order, the power targets and the threshold limit
-are the first stepping's.
+netlist at 937.5 MHz in an outline about a fifth smaller, at 65% starting
+utilization in the same shape. Clocks, modes, uncertainty, port budgets, pin
+sides and pin order, the power targets and the threshold limit are the first
+stepping's.
 
-Outline. The synthesized cells (4,596 um2) and the macros (6,180 um2) at 65%
-need 16,578 um2, which at 1.25:1 is 144.0 x 115.2 um. The row step (2.16 um)
-nearest 65% gives a core of 143.10 x 114.48 um (16,382 um2, 65.8%) and, with
-the 2.16 um margin, a die of 147.42 x 118.80 um (17,513 um2, against 22,274
-um2 for the first stepping). As in the first stepping, the 1.25:1 is the
-core's, and the die is 1.241:1. The requirements place the product's
-outline at 52% starting utilization, and this level departs from that by
-its own limits. The departure stands as an open item in the sign-off
-pending list.
+Outline. The first synthesis's cells (4,596 um2, section Floorplan
+derivation) and the macros (6,180 um2) at 65% need 16,578 um2, which at
+1.25:1 is 144.0 x 115.2 um. The row step (2.16 um) nearest 65% gives a core
+of 143.10 x 114.48 um (16,382 um2, 65.8%) and, with the 2.16 um margin, a
+die of 147.42 x 118.80 um (17,513 um2, against 22,274 um2 for the first
+stepping). As in the first stepping, the 1.25:1 is the core's, and the die
+is 1.241:1. The requirements place the product's outline at 52% starting
+utilization, and this level departs from that by its own limits. The
+departure stands as an open item in the sign-off pending list.
 
 Macro rows. At 12 um channels the first stepping's rows need 143.6 um
 (south) and 152.0 um (north) of a 143.1 um core. The rows keep their tables
