@@ -16,7 +16,10 @@ synthesize = SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(RTL)" \
   $(GATESYN) --run-record $(1)/run.json tools/synth.tcl 2>&1 | tee $(3)
 
 # $(call layout,SCRIPT,LOG,VARIABLES)
-layout = $(3) $(LAYPNR) -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
+# The clock tree stage sources LAYOUT_ESTIMATE_HOOK, with which laypnr's
+# estimates foretell extraction.
+LAYOUT_ESTIMATE_HOOK ?= tools/estimate.tcl
+layout = $(3) LAYOUT_ESTIMATE_HOOK=$(LAYOUT_ESTIMATE_HOOK) $(LAYPNR) -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
 
 # OpenROAD cannot read laypnr's databases, so pictures go by DEF.
 # $(call picture,DEF,PNG,LOG)
