@@ -487,9 +487,14 @@ synthesis. The plan:
   write clock, the clock gate itself. The leaf is fed through a buffer of
   its own from a higher tree net, so that the pin arrives 40 +- 20 ps
   before the registers' mean at SS and at FF, to give the macro inputs
-  their 50 ps hold. The lead shrinks at FF to about half its SS value, so
-  it is aimed at about 50 ps at SS. Port registers stay within 30 ps of
-  the mean arrival.
+  their 50 ps hold. The lead is taken at each corner alone, midway between
+  the early and the late arrival, as the own targets script takes it. It
+  shrinks at FF to about half its SS value, so each pin is aimed at the
+  widest margin to the window's edges at both corners, by estimates that
+  foretell the extraction of the routed wires, and is aimed again after
+  setup repair, hold repair and legalization wherever it has come within 6
+  ps of an edge. The route stage reports every lead on its extraction.
+  Port registers stay within 30 ps of the mean arrival.
 
 Floorplan derivation
 --------------------
@@ -768,9 +773,8 @@ arrives about 40 ps (40 +- 20) before the registers' mean at SS and at FF,
 port registers within 30 ps of the mean. A clock leaf that holds port
 registers and comes more than 20 ps before the mean at SS gets a delay
 buffer ahead of it, as in the speed grade. Those buffers and setup repair
-move the registers' mean after the macro leaves are sized, so the leaves
-are sized a second time against the new mean before hold repair (run 13,
-where one read clock had come 62.1 ps early without it).
+move the registers' mean after the macro leaves are sized, and the leaves
+are aimed again against the new mean, as at every level.
 
 Placement: the halo (1.08 um) around every macro and the gaps between units
 are kept free of cells, which leaves 8,791 um2 of the core for standard

@@ -63,6 +63,81 @@ proc table_macros {table} {
   return [lsort -dictionary $found]
 }
 
+# MACRO CLOCK LEADS
+# A macro clock pin's lead is the registers' mean arrival of clk_core less
+# the pin's, at each corner alone, midway between the early and the late
+# arrival, derates included, as the own targets take it. Clock gates and
+# macros are not registers here.
+proc mid_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    stage_fail "no rising clk_core arrival at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc corner_arrivals {pin} {
+  return [list [mid_arrival $pin slow] [mid_arrival $pin fast]]
+}
+
+proc register_means {} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [corner_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+    incr count
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# Distance of the nearer corner's lead from the nearer edge of the window
+proc lead_margin {lead_slow lead_fast} {
+  return [expr {$::macro_clock_window - max(abs($lead_slow - $::macro_clock_lead), abs($lead_fast - $::macro_clock_lead))}]
+}
+
+# Every macro clock pin's lead at both corners, into a report with a title;
+# mode a appends. Returns the least margin to the window's edges.
+proc write_macro_clock_leads {file title {mode w}} {
+  lassign [register_means] mean_slow mean_fast
+  set report [open $file $mode]
+  puts $report [format "%s: register mean SS %.1f FF %.1f" $title $mean_slow $mean_fast]
+  set least ""
+  foreach macro [macro_insts] {
+    foreach pin_name {rclk clk wclk} {
+      set iterm [$macro findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[string map {\\ \\\\} [$macro getName]]/$pin_name"]
+      lassign [corner_arrivals $pin] slow fast
+      set lead_slow [expr {$mean_slow - $slow}]
+      set lead_fast [expr {$mean_fast - $fast}]
+      set margin [lead_margin $lead_slow $lead_fast]
+      if {$least eq "" || $margin < $least} {
+        set least $margin
+      }
+      puts $report [format "%s lead SS %.1f FF %.1f, margin %.1f" [get_full_name $pin] $lead_slow $lead_fast $margin]
+    }
+  }
+  if {$least eq ""} {
+    close $report
+    stage_fail "no macro clock pins"
+  }
+  puts $report [format "least margin to the window's edges (%.0f +- %.0f ps): %.1f ps" \
+    $::macro_clock_lead $::macro_clock_window $least]
+  close $report
+  return $least
+}
+
 proc stage_fail {message} {
   puts "FAIL: $message"
   exit 1

@@ -183,3 +183,9 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
   -fields {slew cap fanout} -format full_clock_expanded > $out/worst_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -format full_clock_expanded > $out/worst_hold.rpt
+
+# MACRO CLOCK LEADS
+# Judged on the routed wires before sign-off, whose own targets hold every
+# macro clock pin within the window on sign-off's extraction.
+set least [write_macro_clock_leads $out/macro_clock_lead.rpt "routed, extracted"]
+puts [format "macro clock leads on the routed wires: least margin %.1f ps" $least]

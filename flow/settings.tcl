@@ -117,8 +117,16 @@ set cts_max_skew 30
 # arrival (the specification, section Timing budgets)
 set core_port_data {upd_valid upd_data[*] rdr_valid rdr_data[*] upd_ready pred_ready pred_valid pred_data[*]}
 set cts_early_leaf_ps 0                   ;# leaves of registers this far before the mean get a delay buffer; 0: off
-set cts_macro_leaves_after_repair 0       ;# size the macro clock leaves again after setup repair
-set macro_clock_lead 40                  ;# macro clock pins arrive this much early
+set macro_clock_lead 40                  ;# macro clock pins arrive this much early, at SS and at FF
+set macro_clock_window 20                ;# ... within this much either way (the specification, section Floorplan)
+# A pin whose estimated lead at either corner lies nearer than this to an
+# edge of the window is fed and sized again after repair. On the first
+# stepping's first layout of run 15, the clock tree stage's estimate and the
+# route stage's extraction differed by 1.7 ps (SS) and 1.2 ps (FF) in
+# standard deviation and by 3.8 ps at most, and that extraction read leads
+# 1.3 ps (SS) and 0.7 ps (FF) higher than sign-off's on average (run 14's
+# layout).
+set macro_clock_guard 6
 set hold_margin 10
 
 # ROUTING

@@ -40,12 +40,7 @@ set place_options {-routability_driven -routability_target_rc_metric 0.9}
 set place_repair_setup 1
 
 # CLOCK TREE
-# The early leaves' delay buffers and setup repair raised the registers'
-# mean at SS by 7.5 ps after the macro leaves had been sized, and the read
-# clock of level 0's fourth macro came 62.1 ps early at sign-off, against
-# 40 +- 20. The macro leaves are sized again against the new mean.
 set cts_early_leaf_ps 20
-set cts_macro_leaves_after_repair 1
 
 # ROUTING
 # With the critical nets routed without priority, every overflow left stood
