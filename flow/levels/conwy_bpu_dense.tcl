@@ -47,5 +47,7 @@ set cts_early_leaf_ps 20
 # on M6 at the pin edges of the level-0 pairs, seven nets against a capacity
 # of six: the nets that the pairs share cross the second pair's macros on M6,
 # the only signal layer over them that runs east to west. M6 holds no cell
-# pins, so it keeps a reserve of 15% where the other layers keep 25%.
-set groute_layer_adjustments {M6 0.15}
+# pins, so it keeps a reserve of 12% where the other layers keep 25%; at
+# 15% the global route of run 15 left single edges one track over their
+# reserve (run 15's record).
+set groute_layer_adjustments {M6 0.12}
