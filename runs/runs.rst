@@ -406,12 +406,157 @@ violations.
      - 0
      - 0
      - 5,936
+   * - 15 macro clock aim, trial 1, first stepping
+     - cbe1d3d, stage uncommitted
+     - detailed route
+     - +78.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 
+   * - 15 trial 2, first stepping
+     - f0dc77e, stage uncommitted
+     - detailed route
+     - +48.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 
+   * - 15 trial 2, speed grade
+     - f0dc77e, stage uncommitted
+     - detailed route
+     - +19.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 
+   * - 15 trial 2, dense outline
+     - f0dc77e, stage uncommitted
+     - global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+   * - 15 trial 3, first stepping
+     - f0dc77e, stage uncommitted
+     - detailed route
+     - +67.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 
+   * - 15 trial 3, speed grade
+     - f0dc77e, stage uncommitted
+     - detailed route
+     - +25.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 
+   * - 15 trial 3, dense outline
+     - f0dc77e, stage uncommitted
+     - global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+   * - 15 trial 4, first stepping
+     - f0dc77e, stage uncommitted
+     - detailed route
+     - +38.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 
+   * - 15 trial 5, first stepping
+     - aeff237
+     - detailed route
+     - +47.4
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 
+   * - 15 trial 5, speed grade
+     - aeff237
+     - detailed route
+     - +50.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 
+   * - 15 trial 5, dense outline
+     - aeff237
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 15 dense outline, M6 reserve 12%
+     - 23a8fe0
+     - detailed route
+     - +44.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 
+   * - 15 clean checkout, first stepping
+     - 23a8fe0
+     - sign-off, whole
+     - +48.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 5,959
+   * - 15 clean checkout, ECO at 1025.6 ps
+     - 23a8fe0
+     - sign-off, whole
+     - +21.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 5,959
+   * - 15 clean checkout, speed grade at 937.5 ps
+     - 23a8fe0
+     - sign-off, whole
+     - +58.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,988
+   * - 15 clean checkout, dense outline
+     - 23a8fe0
+     - sign-off, whole
+     - +51.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,933
 
 Records: ``01-sizing.rst``, ``02-first-layout.rst``, ``03-workload.rst``,
 ``04-first-signoff.rst``, ``05-eco.rst``, ``06-macro-clocks.rst``,
 ``07-sustained.rst``, ``08-integration-readback.rst``, ``09-release.rst``,
 ``10-release-1.0.1.rst``, ``11-speed-grade.rst``, ``12-release-1.1.1.rst``,
-``13-dense-outline.rst``, ``14-mends.rst``. ``signoff.csv`` holds the
+``13-dense-outline.rst``, ``14-mends.rst``, ``15-macro-clock-lead.rst``.
+``signoff.csv`` holds the
 figures of the last whole sign-off run, written by the sign-off command's
 record option.
 ``drc_windows_conwy_bpu.csv``, ``drc_windows_conwy_bpu_eco.csv`` (run 10)
@@ -422,8 +567,6 @@ checked).
 dense outline's routed layout and placed density (``make
 LEVEL=conwy_bpu_dense picture density-picture``) from run 13, and
 ``drc_windows_conwy_bpu_dense.csv`` the windows of its drc draws.
-``signoff_conwy_bpu_dense.txt`` and ``timing_conwy_bpu_dense_*.txt`` are
-its excerpts from run 13.
 ``conwy_bpu_1067_routed.png`` is the speed grade's routed layout (``make
 LEVEL=conwy_bpu_1067 picture``) from run 11.
 ``ir_drop_vdd.png`` is drawn by ``scripts/drop_map.py`` from that run's
@@ -436,3 +579,8 @@ that ``make regress`` and ``make regress-commit`` wrote in run 12.
 windows of its drc draws on the first stepping, and
 ``regress_d63a763_verilator.txt`` and ``regress_d63a763_simulator.txt``
 the summaries that ``make regress`` wrote in run 14.
+``conwy_bpu_routed_run15.png``, ``conwy_bpu_1067_routed_run15.png`` and
+``conwy_bpu_dense_routed_run15.png`` are the routed layouts of run 15
+(``make picture`` at each level in the clean clone), and
+``signoff_*.txt`` and ``timing_*.txt`` its excerpts (``scripts/excerpts.sh``
+on each level's part of the ``make signoff`` log).
