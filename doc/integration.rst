@@ -306,7 +306,7 @@ from the block's mean register clock arrival, so the parent's registers at
 each interface must be clocked at that arrival: the core's tree must deliver
 its clock to the back end and the queue as late as the block's insertion
 delay after ``clk_core`` reaches the pin. The Liberty views carry that
-delay on the clock pins. Figures from the sign-off run of run 14 (first
+delay on the clock pins. Figures from the sign-off run of run 15 (first
 stepping) and the own targets script on that layout with sign-off's
 extraction:
 
@@ -317,25 +317,25 @@ extraction:
      - SS
      - FF
    * - ``clk_core`` insertion, mean over 8,610 registers
-     - 313 ps
+     - 312 ps
      - 166 ps
    * - ``clk_cfg`` insertion, mean over 79 registers
      - 148 ps
      - 80 ps
    * - ``clk_core`` skew over all registers (sign-off)
-     - 56 ps
+     - 48 ps
      -
    * - west port registers, farthest from the mean
-     - 14.1 ps
-     - 5.1 ps
+     - 13.6 ps
+     - 5.8 ps
    * - east port registers, farthest from the mean
-     - 26.7 ps
-     - 13.4 ps
+     - 27.2 ps
+     - 12.9 ps
    * - register port (``clk_cfg``), farthest from the mean
-     - 3.1 ps
-     - 2.0 ps
+     - 3.2 ps
+     - 2.1 ps
 
-The ECO keeps the clock tree, and in run 14 the ECO stepping's port
+The ECO keeps the clock tree, and in run 15 the ECO stepping's port
 registers measure within 0.1 ps of these.
 
 Resets
@@ -476,7 +476,7 @@ chip's grid.
    :header-rows: 1
 
    * - stepping
-     - block's drop (run 14)
+     - block's drop (run 15)
      - left to the chip's grid
    * - 937.5 MHz
      - 1.32% (9.2 mV)
@@ -492,7 +492,7 @@ Power
 -----
 
 At the activity of the sustained run (one block a cycle, run 07), typical
-corner, from the sign-off runs of run 14. Every figure rests on the macros'
+corner, from the sign-off runs of run 15. Every figure rests on the macros'
 typical-only views and their stated power, so all are estimates.
 
 .. list-table::
@@ -574,11 +574,10 @@ both sign-offs and the own checks of both steppings.
 - It writes ``eco_changes.csv`` (instance, action, master before and after)
   and ``eco_changes.rpt`` (counts and shares) into its build folder. Run 05
   summarizes its first use.
-- In run 14 the ECO resized one cell on the first stepping's layout (an
-  OR2x2 moved from the regular to the low threshold), 0.00% of the
-  standard-cell instances (``eco_changed_pct``). The stepping then meets
-  1025.6 ps with +14.1 ps of setup at SS and +6.9 ps of hold at FF, and is
-  signed off separately at its own period.
+- In run 15 the ECO changed no cell of the first stepping's layout, whose
+  routed database met 1025.6 ps as it stood (``eco_changed_pct`` 0.00%).
+  The stepping meets 1025.6 ps with +21.8 ps of setup at SS and +0.3 ps
+  of hold at FF, and is signed off separately at its own period.
 
 The 1066.7 MHz speed grade
 --------------------------
@@ -608,25 +607,25 @@ Different:
   468.75 ps for the back end's interface and 375 ps for the predictions.
 - Its own netlist, placement and clock tree, so its timing views, SPEF and
   insertion delays are its own and replace neither stepping's.
-- Clock insertion (run 14, own targets script on sign-off's extraction):
-  ``clk_core`` 267.1 ps at SS and 143.3 ps at FF, mean over 8,610
-  registers, 45.6 ps and 22.7 ps earlier than the first stepping's, so a
+- Clock insertion (run 15, own targets script on sign-off's extraction):
+  ``clk_core`` 272.7 ps at SS and 146.3 ps at FF, mean over 8,610
+  registers, 39.5 ps and 19.5 ps earlier than the first stepping's, so a
   parent balanced for the steppings must be balanced again on
-  ``clk_core`` for the grade; ``clk_cfg`` 114.2 ps and 61.1 ps, about
-  34 ps and 19 ps less than the steppings', which the register port's
+  ``clk_core`` for the grade; ``clk_cfg`` 115.5 ps and 61.6 ps, about
+  33 ps and 18 ps less than the steppings', which the register port's
   parent registers see (its budget is 4,500 ps outside). The spread over
-  all registers is 38.0 ps against 56.4 ps (sign-off), inside the block;
-  the port registers stand within 12.8 ps of the mean at SS and 6.7 ps at
+  all registers is 38.7 ps against 48.2 ps (sign-off), inside the block;
+  the port registers stand within 11.5 ps of the mean at SS and 6.7 ps at
   FF. The Liberty views carry the grade's own insertion delays.
-- Power at the sustained activity, typical corner (run 14): 158.4 mW
+- Power at the sustained activity, typical corner (run 15): 158.4 mW
   against 149.0 mW at 937.5 MHz: 78.0 mW of the macros' stated power,
   65.5 mW that the macro views add, 4.2 mW in the clock tree and gates,
   10.7 mW in the other standard cells. Leakage is 2.47 mW, 1.56% of it.
   An estimate, as for the steppings.
-- Static IR drop of the block (run 14): VDD 1.36% (9.55 mV), VSS 1.41%
+- Static IR drop of the block (run 15): VDD 1.36% (9.55 mV), VSS 1.41%
   (9.86 mV), which leaves 1.59% of the 3% to the chip's grid, against
   1.68% for the first stepping.
-- Timing (run 14): setup +27.1 ps at SS, hold +8.3 ps at FF; the views'
+- Timing (run 15): setup +58.8 ps at SS, hold +9.1 ps at FF; the views'
   arcs are the grade's. In the read-back of run 11's layout, its views
   routed with no violation, with +376.6 ps of setup and +35.3 ps of hold
   on the seven interface paths.
@@ -663,24 +662,24 @@ Different:
   ``clk_core`` is at x 71.82 um on the south edge (table below). A parent
   that takes the dense block needs its own channels to the pins.
 - Its own placement and clock tree, so its timing views, SPEF and insertion
-  delays are its own. Clock insertion (run 14, sign-off's extraction):
-  ``clk_core`` 266.6 ps at SS and 142.9 ps at FF, mean over the registers,
-  46.1 ps and 23.1 ps earlier than the first stepping's; ``clk_cfg``
-  131.0 ps and 70.0 ps. The spread over all registers is 58.6 ps
-  (sign-off), and the port registers stand within 17.8 ps of the mean at
-  SS and 8.2 ps at FF (own targets script).
-- Timing (run 14): setup +41.5 ps at SS, hold +5.8 ps at FF.
-- Static IR drop of the block (run 14): VDD 1.64% (11.5 mV), VSS 1.39%
+  delays are its own. Clock insertion (run 15, sign-off's extraction):
+  ``clk_core`` 269.7 ps at SS and 144.9 ps at FF, mean over the registers,
+  42.5 ps and 20.9 ps earlier than the first stepping's; ``clk_cfg``
+  131.1 ps and 70.2 ps. The spread over all registers is 57.7 ps
+  (sign-off), and the port registers stand within 17.1 ps of the mean at
+  SS and 10.6 ps at FF (own targets script).
+- Timing (run 15): setup +51.7 ps at SS, hold +6.8 ps at FF.
+- Static IR drop of the block (run 15): VDD 1.64% (11.5 mV), VSS 1.39%
   (9.74 mV), which leaves 1.36% of the 3% to the chip's grid, against
   1.68% for the first stepping. An estimate, as for the steppings.
-- Power at the sustained activity, typical corner (run 14): 148.7 mW, of
+- Power at the sustained activity, typical corner (run 15): 148.7 mW, of
   which 135.9 mW in the macros and 2.46 mW of leakage. An estimate.
 - The level's own limits set its die at 65.8% starting utilization, where
   the requirements place the product's outline at 52%; that departure
   stands open in the sign-off pending list.
 
 The dense block's pins, written by ``scripts/pin_table.py --rst`` from its
-routed DEF (run 14):
+routed DEF (run 15; its pins are those of runs 13 and 14):
 
 .. list-table::
    :header-rows: 1

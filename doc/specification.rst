@@ -787,8 +787,8 @@ judged before the tree. The global route takes nets without priority by
 slack, as in the speed grade, because with it the nets between the
 level-0 pairs again took the shortest way over the macros on M6. Those
 nets cross the second pair's macros on M6, the only signal layer over a
-macro that runs east to west, so M6 keeps a global-route reserve of 15%
-where the other layers keep 25% (run 13).
+macro that runs east to west, so M6 keeps a global-route reserve of 12%
+where the other layers keep 25% (runs 13 and 15).
 
 Size
 ----
