@@ -227,9 +227,13 @@ Not done
 
 - ``signoff --release`` was not run on these layouts, so no release was
   made from them.
-- drc: each level had only the sign-off run's own draw (48 of 238 windows,
-  36 of 180 on the dense outline). DRC_SEEDS_PLACEHOLDER
+- drc: seeds 1 to 4 on the first stepping after the clean run (``signoff
+  run --only drc --seed N``, each passing 3 of 3 items) with the sign-off
+  run's own draw covered 131 of 238 windows
+  (``drc_windows_run15_conwy_bpu.csv``, written by
+  ``scripts/drc_windows.py``). The other levels had only the sign-off run's
+  own draw (48 of 238 windows, 36 of 180 on the dense outline).
 - ``make handoff`` ran in the clean clone after the sign-off. The views
   were not read back into the small top.
-- CI (``.ci/run`` with an empty ``HOME``) passed in a clean clone of
-  23a8fe0: 14 passed, 7 minutes 20 seconds.
+- CI (``.ci/run`` with an empty ``HOME``) passed in clean clones of
+  23a8fe0 and 74cff06: 14 passed, 7 minutes 20 seconds each.

@@ -583,4 +583,6 @@ the summaries that ``make regress`` wrote in run 14.
 ``conwy_bpu_dense_routed_run15.png`` are the routed layouts of run 15
 (``make picture`` at each level in the clean clone), and
 ``signoff_*.txt`` and ``timing_*.txt`` its excerpts (``scripts/excerpts.sh``
-on each level's part of the ``make signoff`` log).
+on each level's part of the ``make signoff`` log), and
+``drc_windows_run15_conwy_bpu.csv`` the windows of its drc draws on the
+first stepping.
